@@ -118,4 +118,274 @@ module chp_port
   output logic [PORT_SCAN_CHAINS-1:0] scan_out
 );
 
+  // registered reset and link ready
+  logic reset_n;
+  logic reset;
+  logic link_enable;
+
+  always_ff @(posedge core_clk) begin
+    reset_n <= core_rst_n;
+  end
+
+  assign reset = ~reset_n;
+
+  // link_enable is ready as the socket saw it when it drove the inputs now in the input registers
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      lnk_ready <= 1'b0;
+      link_enable <= 1'b0;
+    end else begin
+      lnk_ready <= 1'b1;
+      link_enable <= lnk_ready;
+    end
+  end
+
+  assign scan_out = '0;
+
+  // link receive
+  logic              rx_request_valid;
+  logic [REQ_W-1:0]  rx_request_data;
+  logic              rx_response_valid;
+  logic [RSP_W-1:0]  rx_response_data;
+  logic              rx_beat_valid;
+  logic [BEAT_W-1:0] rx_beat_data;
+  logic [CTL_W-1:0]  rx_beat_ctl;
+  logic              rx_beat_perr;
+  logic              request_release;
+  logic              error_release;
+  logic              line_release;
+
+  chp_port_rx u_rx (
+    .clk              (core_clk),
+    .reset            (reset),
+    .ready            (lnk_ready),
+    .link_enable      (link_enable),
+    .lnk_rx_req_valid (lnk_rx_req_valid),
+    .lnk_rx_req_data  (lnk_rx_req_data),
+    .lnk_rx_req_credit(lnk_rx_req_credit),
+    .lnk_rx_rsp_valid (lnk_rx_rsp_valid),
+    .lnk_rx_rsp_data  (lnk_rx_rsp_data),
+    .lnk_rx_rsp_credit(lnk_rx_rsp_credit),
+    .lnk_rx_dat_valid (lnk_rx_dat_valid),
+    .lnk_rx_dat_data  (lnk_rx_dat_data),
+    .lnk_rx_dat_ctl   (lnk_rx_dat_ctl),
+    .lnk_rx_dat_credit(lnk_rx_dat_credit),
+    .request_release  (request_release),
+    .error_release    (error_release),
+    .line_release     (line_release),
+    .request_valid    (rx_request_valid),
+    .request_data     (rx_request_data),
+    .response_valid   (rx_response_valid),
+    .response_data    (rx_response_data),
+    .beat_valid       (rx_beat_valid),
+    .beat_data        (rx_beat_data),
+    .beat_ctl         (rx_beat_ctl),
+    .beat_perr        (rx_beat_perr),
+    .sts_err_parity   (sts_err_parity)
+  );
+
+  // request queue and pended-request store
+  logic              alloc_valid;
+  logic [SLOT_W-1:0] alloc_slot;
+  logic              reserve;
+  logic              error_push;
+  logic [TAG_W-1:0]  error_tag;
+
+  chp_port_reqq u_reqq (
+    .clk            (core_clk),
+    .reset          (reset),
+    .test_mode      (test_mode),
+    .request_valid  (rx_request_valid),
+    .request_data   (rx_request_data),
+    .alloc_valid    (alloc_valid),
+    .alloc_slot     (alloc_slot),
+    .reserve        (reserve),
+    .request_release(request_release),
+    .error_push     (error_push),
+    .error_tag      (error_tag),
+    .req_valid      (req_valid),
+    .req_opcode     (req_opcode),
+    .req_tag        (req_tag),
+    .req_addr       (req_addr),
+    .req_slot       (req_slot),
+    .req_credit     (req_credit),
+    .sts_req_rx     (sts_req_rx),
+    .sts_err_opcode (sts_err_opcode)
+  );
+
+  chp_port_pend u_pend (
+    .clk            (core_clk),
+    .reset          (reset),
+    .test_mode      (test_mode),
+    .alloc_valid    (alloc_valid),
+    .alloc_slot     (alloc_slot),
+    .reserve        (reserve),
+    .store_valid    (req_valid),
+    .store_slot     (req_slot),
+    .store_opcode   (req_opcode),
+    .store_tag      (req_tag),
+    .store_addr     (req_addr),
+    .cmd_req_valid  (cmd_req_valid),
+    .cmd_req_pend   (cmd_req_pend),
+    .cmd_req_slot   (cmd_req_slot),
+    .cmd_link_valid (cmd_link_valid),
+    .cmd_link_slot  (cmd_link_slot),
+    .cmd_link_port  (cmd_link_port),
+    .cmd_link_next  (cmd_link_next),
+    .cmd_wake_valid (cmd_wake_valid),
+    .cmd_wake_slot  (cmd_wake_slot),
+    .cmd_wake_txn   (cmd_wake_txn),
+    .wake_valid     (wake_valid),
+    .wake_txn       (wake_txn),
+    .wake_opcode    (wake_opcode),
+    .wake_tag       (wake_tag),
+    .wake_addr      (wake_addr),
+    .wake_next_valid(wake_next_valid),
+    .wake_next_port (wake_next_port),
+    .wake_next_slot (wake_next_slot)
+  );
+
+  // scoreboard
+  logic              tx_request_valid;
+  logic [REQ_W-1:0]  tx_request_data;
+  logic              tx_request_take;
+  logic              tx_response_valid;
+  logic [RSP_W-1:0]  tx_response_data;
+  logic              tx_response_take;
+
+  chp_port_sb u_sb (
+    .clk              (core_clk),
+    .reset            (reset),
+    .test_mode        (test_mode),
+    .fwd_valid        (fwd_valid),
+    .fwd_fack         (fwd_fack),
+    .fwd_txn          (fwd_txn),
+    .fwd_opcode       (fwd_opcode),
+    .fwd_src_port     (fwd_src_port),
+    .fwd_tag          (fwd_tag),
+    .fwd_addr         (fwd_addr),
+    .mrsp_valid       (mrsp_valid),
+    .mrsp_txn         (mrsp_txn),
+    .mrsp_state       (mrsp_state),
+    .mrsp_data_ports  (mrsp_data_ports),
+    .mrsp_illegal     (mrsp_illegal),
+    .response_valid   (rx_response_valid),
+    .response_data    (rx_response_data),
+    .error_push       (error_push),
+    .error_tag        (error_tag),
+    .error_release    (error_release),
+    .tx_request_valid (tx_request_valid),
+    .tx_request_data  (tx_request_data),
+    .tx_request_take  (tx_request_take),
+    .tx_response_valid(tx_response_valid),
+    .tx_response_data (tx_response_data),
+    .tx_response_take (tx_response_take),
+    .srsp_valid       (srsp_valid),
+    .srsp_txn         (srsp_txn),
+    .srsp_state       (srsp_state),
+    .srsp_data        (srsp_data),
+    .done_valid       (done_valid),
+    .done_txn         (done_txn),
+    .sts_err_idle     (sts_err_idle),
+    .sts_err_txn      (sts_err_txn)
+  );
+
+  // ingress data buffer
+  chp_port_ibuf u_ibuf (
+    .clk            (core_clk),
+    .reset          (reset),
+    .test_mode      (test_mode),
+    .beat_valid     (rx_beat_valid),
+    .beat_data      (rx_beat_data),
+    .beat_ctl       (rx_beat_ctl),
+    .beat_perr      (rx_beat_perr),
+    .xin_req        (xin_req),
+    .xin_grant_valid(xin_grant_valid),
+    .xin_grant_dest (xin_grant_dest),
+    .xin_valid      (xin_valid),
+    .xin_data       (xin_data),
+    .xin_perr       (xin_perr),
+    .xin_ctl        (xin_ctl),
+    .line_release   (line_release),
+    .sts_line_rx    (sts_line_rx)
+  );
+
+  // egress data buffer and arbiter
+  logic [NUM_PORTS-1:0] critical_ready;
+  logic [NUM_PORTS-1:0] second_ready;
+  logic                 engine_free;
+  logic                 half_credit;
+  logic                 half_start;
+  logic [PORT_W-1:0]    half_source;
+  logic                 half_second;
+  logic                 tx_beat_valid;
+  logic [BEAT_W-1:0]    tx_beat_data;
+  logic                 tx_beat_perr;
+  logic [CTL_W-1:0]     tx_beat_ctl;
+
+  chp_port_ebuf u_ebuf (
+    .clk           (core_clk),
+    .reset         (reset),
+    .ready         (lnk_ready),
+    .test_mode     (test_mode),
+    .xout_valid    (xout_valid),
+    .xout_data     (xout_data),
+    .xout_perr     (xout_perr),
+    .xout_ctl      (xout_ctl),
+    .xout_credit   (xout_credit),
+    .critical_ready(critical_ready),
+    .second_ready  (second_ready),
+    .engine_free   (engine_free),
+    .half_start    (half_start),
+    .half_source   (half_source),
+    .half_second   (half_second),
+    .beat_valid    (tx_beat_valid),
+    .beat_data     (tx_beat_data),
+    .beat_perr     (tx_beat_perr),
+    .beat_ctl      (tx_beat_ctl)
+  );
+
+  chp_port_earb u_earb (
+    .clk           (core_clk),
+    .reset         (reset),
+    .cfg_weight    (cfg_weight),
+    .cfg_limit     (cfg_limit),
+    .critical_ready(critical_ready),
+    .second_ready  (second_ready),
+    .engine_free   (engine_free),
+    .half_credit   (half_credit),
+    .half_start    (half_start),
+    .half_source   (half_source),
+    .half_second   (half_second)
+  );
+
+  // link transmit
+  chp_port_tx u_tx (
+    .clk              (core_clk),
+    .reset            (reset),
+    .link_enable      (link_enable),
+    .request_valid    (tx_request_valid),
+    .request_data     (tx_request_data),
+    .request_take     (tx_request_take),
+    .response_valid   (tx_response_valid),
+    .response_data    (tx_response_data),
+    .response_take    (tx_response_take),
+    .half_start       (half_start),
+    .half_credit      (half_credit),
+    .beat_valid       (tx_beat_valid),
+    .beat_data        (tx_beat_data),
+    .beat_perr        (tx_beat_perr),
+    .beat_ctl         (tx_beat_ctl),
+    .lnk_tx_req_valid (lnk_tx_req_valid),
+    .lnk_tx_req_data  (lnk_tx_req_data),
+    .lnk_tx_req_credit(lnk_tx_req_credit),
+    .lnk_tx_rsp_valid (lnk_tx_rsp_valid),
+    .lnk_tx_rsp_data  (lnk_tx_rsp_data),
+    .lnk_tx_rsp_credit(lnk_tx_rsp_credit),
+    .lnk_tx_dat_valid (lnk_tx_dat_valid),
+    .lnk_tx_dat_data  (lnk_tx_dat_data),
+    .lnk_tx_dat_ctl   (lnk_tx_dat_ctl),
+    .lnk_tx_dat_credit(lnk_tx_dat_credit)
+  );
+
 endmodule
