@@ -1,0 +1,545 @@
+Irbis-CHP plane specification
+=============================
+
+Irbis-CHP is one coherence plane of an eight-socket hub, built in ASAP7
+for 850 MHz at the slow corner (SS, 0.63 V, 100 C). The chip carries four
+planes, one per address slice. A plane serializes coherent requests per
+line, broadcasts each request to every socket, merges the snoop responses
+with MOESI rules and moves 64-byte lines between sockets. The scheme
+follows "Coherency Hub Design for Multi-Node Victoria Falls Server
+Systems", sections 2 and 3 (three virtual channels, critical halves,
+serialization with pended lists, the forwarded-acknowledgement rule).
+
+The plane has two levels. ``chp_port`` is a hardened partition, placed
+eight times as ``u_port0`` to ``u_port7``, one per socket. The top level
+``chp_plane`` holds the central logic and the wiring between the
+partitions. What is seen at the ports and registers is specified in the
+interface document, and the partition budgets in their own document.
+
+Design
+------
+
+Partition units
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``chp_port_rx``
+     - link ingress of the three credited channels, byte parity check
+   * - ``chp_port_reqq``
+     - request queue (16), store slot reservation, offer credits from the
+       top
+   * - ``chp_port_pend``
+     - pended-request store (64x64 macro), next-pointer array of 64 flop
+       entries, pend, link and wake commands
+   * - ``chp_port_sb``
+     - transaction scoreboard, ``TABLE_DEPTH`` entries in flops, with the
+       in-order request queue and the response queue
+   * - ``chp_port_ibuf``
+     - ingress data buffer (two 128x64 macros, 32 lines), order per
+       destination, crossbar source
+   * - ``chp_port_ebuf``
+     - egress data buffer (two 128x64 macros, 32 lines), crossbar sink
+   * - ``chp_port_earb``
+     - egress arbiter, weighted round robin over source ports, critical
+       halves first with a bounded wait for second halves
+   * - ``chp_port_tx``
+     - link egress of the three channels, credit counters, parity
+       regeneration
+
+Top units
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``chp_req_arb``
+     - one input queue of 4 offers per port, round robin, one request per
+       cycle into the serializer
+   * - ``chp_serializer``
+     - table of active line addresses (``TABLE_DEPTH`` entries, 40-bit
+       search), waiter lists, allocation, completion and wake
+   * - ``chp_bcast``
+     - FWD and FACK registers, one beside each partition
+   * - ``chp_merge``
+     - response consolidation, illegal-combination check, merged response,
+       one completion per cycle
+   * - ``chp_xbar_sched``
+     - 8x8 crossbar scheduler, round robin per output, one line per grant
+   * - ``chp_xbar``
+     - an 8-to-1 beat multiplexer beside each destination port
+   * - ``chp_ahb_slave``
+     - AHB-Lite slave in the ``ahb_clk`` domain
+   * - ``chp_csr``
+     - register file in the core domain (weights, limit, error log,
+       counters)
+   * - wrappers
+     - ``chp_reset_sync``, ``chp_sync2``, ``chp_clock_gate``,
+       ``chp_sram_128x64``, ``chp_sram_64x64``
+
+Data flow
+~~~~~~~~~
+
+A coherent request enters a port's request queue, takes a slot in the
+port's pended-request store, and is offered to the top against one of four
+offer credits. The arbiter takes one offer per cycle, round robin over the
+ports, and the serializer searches the table and updates it in the same
+cycle. On a miss it allocates an entry, whose index is the transaction
+number, and the port frees the slot. On a hit the request is appended to
+the entry's waiter list and its slot stays taken. A request that misses
+while no entry is free waits in the serializer, and the arbiter is held.
+
+An allocated request goes to the broadcast register and from there to one
+FWD register beside each partition. The requester's port gets a FACK and
+the seven others a FWD, all through each port's single in-order request
+queue. Since an entry serves one line at a time, the FACK of an earlier
+transaction to a line always leaves a socket's port before the FWD of a
+later one.
+
+Each snooped socket answers with one snoop response. Its port checks the
+number against its scoreboard and passes it to the merge unit, which keeps
+the responses of every entry and sends the merged response to the
+requester's port when the seventh is in. That port sends the merged
+response after the FACK and then reports the entry done. The entry
+completes when the merge unit has all seven responses and the done report,
+and only then is it freed or handed to its oldest waiter. So every port's
+scoreboard entry of a number is idle before the number is used again,
+which bounds the request queue and the response queue of every port by
+``TABLE_DEPTH``.
+
+Lines move on the data channels independently of the transactions. A
+received line is written to the ingress buffer, one macro holding the
+critical halves and the other the second halves. When it is whole, the
+port requests the crossbar for its destination. The scheduler grants one
+line per destination at a time, and the eight beats cross the
+multiplexer beside the destination into its egress buffer. The egress
+arbiter sends halves to the socket, critical halves first.
+
+Waiter lists
+~~~~~~~~~~~~
+
+Each table entry holds the head and the tail of its waiter list, each a
+port and a slot (9 bits). Next pointers live in the ports, in the 64-entry
+flop array beside the store. Appending to a non-empty list writes the old
+tail's next pointer in the old tail's port. Pend, link and wake commands to
+one port travel one in-order path, and a port applies a link write before a
+wake read of the same cycle.
+
+When an entry with waiters completes, the serializer sends a wake to the
+head's port. The port reads the request and its next pointer, frees the
+slot and returns both, and the request is broadcast as the entry's new
+owner with the same number and no new search. If the head was also the
+tail the list is empty at once. Otherwise the head is pending until the
+next pointer returns, and appends meanwhile touch only the tail. Requests
+to the line keep hitting the entry while the wake is in flight and join
+the tail. When an entry completes with an empty list in the cycle in which
+a new request to its line is searched, the new request takes the entry
+over directly.
+
+Sizing
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Planned
+   * - ``TABLE_DEPTH`` (active transactions per plane)
+     - 32, accepted 24 to 48
+   * - ``chp_port`` cells, each
+     - about 22,000, of which about 5,500 flops
+   * - ``chp_plane`` own cells
+     - about 17,000, of which about 4,500 flops
+   * - unique cells
+     - about 39,000
+   * - placed total
+     - 8 x 22,000 + 17,000, about 193,000 cells
+   * - macros
+     - 8 x (four 128x64 and one 64x64), 40
+
+``TABLE_DEPTH`` sizes the serializer table and every port's scoreboard, so
+it is the one knob for size, and it also bounds the request rate. An entry
+is busy from its search until its completion. That is 4 cycles to the FWD
+on the socket's pins, d cycles of socket turnaround (FWD out to response
+in), 6 cycles to the merged response, and about 2 cycles for the done
+report to free the entry, so about 12 + d cycles in all. At one request
+per cycle, 12 + d entries are busy on average, so the depth must be at
+least 12 + d plus a few entries of margin. The throughput run's sockets
+answer with d = 8, which sets the floor at 24. At d = 16 and depth 24 the
+rate would be 28/24 = 1.17 cycles per request.
+
+The depth is set once, in ``chp_pkg``, after the first synthesis, to the
+value between the floor and 48 that brings the placed total nearest
+193,000. The package holds 32 until then, and the chosen value will be
+recorded here when it is set. Transaction numbers are 6 bits at every
+depth, and a number at or above the depth is an idle number.
+
+Latency
+-------
+
+The budget counts edges from the one at which a port samples the input
+valid (edge 0) to the one at which the socket samples the output valid.
+
+.. list-table:: Request to FWD
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Register loaded
+   * - 0
+     - link input register at port A
+   * - 1
+     - request queue and slot, offer output register
+   * - 2
+     - arbiter, serializer input register
+   * - 3
+     - table search and allocation
+   * - 4
+     - broadcast register
+   * - 5
+     - FWD input register at port B
+   * - 6
+     - request queue, transmit register, so the socket samples at edge 7
+
+.. list-table:: Last snoop response to merged response
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Register loaded
+   * - 0
+     - link input register at port B
+   * - 1
+     - scoreboard check, response output register
+   * - 2
+     - merge update and last-response detect
+   * - 3
+     - merged response register
+   * - 4
+     - input register at port R
+   * - 5
+     - response queue, transmit register, so the socket samples at edge 6
+
+Against the specification's 9 and 7 cycles, the plan leaves two spare
+stages on the request path, where the broadcast crosses the L, and one on
+the response path. They are spent only where a path needs them.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Clock
+     - Period
+     - Domain
+     - Mode
+   * - ``core_clk``
+     - 1.176 ns (850 MHz)
+     - all of the partitions, the top's core logic
+     - ``func``
+   * - ``ahb_clk``
+     - 4.0 ns (250 MHz)
+     - AHB-Lite slave, asynchronous to ``core_clk``
+     - ``func``
+   * - both
+     - 10.0 ns (100 MHz)
+     - scan shift
+     - ``shift``
+
+Uncertainty is 30 ps for setup and 10 ps for hold in every mode, with 5%
+derates early and late on cells and nets, and 10% on the register-file
+macros, which have a typical view only. In ``func`` both ``scan_en`` and
+``test_mode`` are 0, and in ``shift`` both are 1. The partition has
+``core_clk`` only.
+
+The AHB-Lite slave and the register file meet through a four-phase request
+and acknowledge handshake over ``chp_sync2`` synchronizers. Address, write
+data and read data are held stable while the request is high, and these
+buses are bounded by ``set_max_delay`` of one core period. A synchronized
+core-in-reset level makes the bus side end an access with ERROR. The core
+side answers a request that is already high when it leaves reset with an
+error acknowledge, after holding its read data and error flag for three AHB
+periods. The handshake's address, data and error-flag registers have no
+reset.
+
+``core_rst_n`` and ``ahb_rst_n`` are asserted asynchronously at their
+synchronizers in the top and released synchronously. Each synchronizer
+output passes two common flops without reset before it fans out, so every
+flop of the domain enters and leaves reset on the same edge. All other
+flops have a synchronous reset, since the ASAP7 scan flops have no
+asynchronous one. The top sends each partition a registered reset through
+the same number of stages as its own logic sees, so the top and all eight
+partitions share the reset edges.
+
+Clock gates (``chp_clock_gate`` on the ASAP7 ICG cell) enable the flop
+arrays of the table, the scoreboards, the next-pointer arrays and the
+queues. Each gate's enable includes the reset, so a synchronous reset
+reaches every gated flop, and ``test_mode`` holds the gates open.
+
+Test
+----
+
+Full scan uses the ASAP7 scan flops, whose QN output inverts each chain
+segment. Flops are swapped after the floorplan and chains are stitched by
+location after a first global placement. Each partition has 4 chains with
+a lockup latch at each scan output, which gives half a cycle of hold
+margin on the hop to the neighbour. The top has 10 chains, which never mix
+``core_clk`` and ``ahb_clk`` flops.
+
+.. list-table:: Top-level scan chains
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Chain
+     - Route
+     - Length (flops, estimate)
+   * - 0 to 3
+     - from the notch edge west along the south row, chain i of ports 4,
+       3, 2, 1 and 0 in turn, back to the notch edge in the band
+     - 5 x 1,375, about 6,900
+   * - 4 to 7
+     - from the notch edge to port 7, west along the north row, chain
+       i - 4 of ports 7, 6 and 5, back in the band
+     - 3 x 1,375, about 4,100
+   * - 8
+     - the top's ``core_clk`` flops, ordered by location
+     - about 4,400
+   * - 9
+     - the ``ahb_clk`` flops
+     - about 100
+
+Within a row each hop crosses one 4 um channel, from the scan output at the
+west end of one partition's crossbar edge to the scan input at the east
+end of the next. The longest chain shifts in about 70 us at 100 MHz.
+
+Floorplan
+---------
+
+The die is an L, its bounding box minus a northeast notch that the chip's
+service controller fills. The notch carries a placement blockage and
+routing blockages on every layer, and no power strap enters it.
+
+Partition size
+~~~~~~~~~~~~~~
+
+The first estimate counts about 3,500 um2 of cells (22,000 cells at an
+average 0.16 um2) and 1,358 um2 of macros. A 128x64 register file is
+8.36 x 33.6 um (280.9 um2) and the 64x64 is 8.36 x 28.0 um (234.1 um2),
+so 4 x 280.9 + 234.1 = 1,358 um2. At 54% utilization, counted with the
+macros:
+
+   (3,500 + 1,358) / 0.54 = 8,996 um2, so a square of about 95 x 95 um.
+
+A pair of 128x64 macros stands 67.2 um tall, so the store (28 um) does not
+fit in the same column (95.2 um without halos). The partition size is set
+from the first synthesis.
+
+Placement of the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 16 50
+
+   * - Ports
+     - Row
+     - Orientation
+     - Position (origin at the die's southwest corner, estimate)
+   * - 0 to 4
+     - south edge, west to east
+     - R0, link edge down
+     - x = 2 + 99 k um, y = 2.7 um
+   * - 5 to 7
+     - north edge of the west leg, west to east
+     - MX, link edge up
+     - x = 2 + 99 (k - 5) um, y = 127.7 um
+
+Between each partition's link edge and the die edge a strip of 10 rows
+(2.7 um) holds the top's port buffers, since every top port needs one.
+Channels between neighbours are 4 um and plain (no cells), against the
+specification's 12 um. The band between the rows is 30 um and runs the
+whole width, under the notch too.
+
+   width  = 5 x 95 + 4 x 4 + 2 x 2 = 495 um
+
+   height = 2 x 2.7 + 2 x 95 + 30 = 225.4 um
+
+The notch spans x from 299 um (port 7's east edge plus a channel) to the
+east edge and y from 127.7 um (the band's north side) to the north edge,
+about 196 x 98 um.
+
+The band's width comes from wiring, not from cells. The top's own cells
+take about 2,700 um2, less than a fifth of the band. Near port 3 about
+1,140 signals cross the band lengthwise: the crossbar source buses (about
+650 bits), the request, wake, response, done and status buses of ports 3
+and 4 (about 340), and the shared command, broadcast, merged-response and
+setting buses (about 150). At 70% use they need about 1,600 horizontal
+tracks. M4 and M6 in 30 um give about 1,100 (625 + 468), and the rest run
+on M6 over the partitions.
+
+The serializer, arbiter, merge unit and register file sit near the mean of
+the eight taps, about 2.1 partition pitches (210 um) from the west edge.
+The FWD registers and the crossbar multiplexers sit in the band next to
+each partition's crossbar edge.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Pins
+     - Side
+   * - ``lnk0_*`` to ``lnk4_*``
+     - south edge, within each partition's span
+   * - ``lnk5_*`` to ``lnk7_*``
+     - north edge of the west leg, within each partition's span
+   * - ``core_clk``
+     - the notch's south edge, at its west end
+   * - ``core_rst_n``, ``ahb_*``, ``irq``, ``scan_*``, ``test_mode``
+     - the notch's south edge
+
+Inside a partition the link pins are on the outward edge, receive pins
+toward the ingress column and transmit pins toward the egress column. The
+top-facing pins are on the crossbar edge, with ``core_clk`` at its middle,
+``scan_in`` at its east end and ``scan_out`` at its west end. Edge pins
+are on M5, every third track (0.144 um), so the roughly 500 top-facing
+pins take about 72 um of the 95 um edge and the roughly 365 link pins
+about 53 um.
+
+Macros in the partition
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``fakeregfile`` pins are all on the macro's west edge, on M4. The
+macros stand with their pin edges toward the logic between them, with a
+halo of 1 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Macros
+     - Orientation
+     - Place (partition frame, link edge at y = 0)
+   * - ingress pair
+     - MY, pins east
+     - west column, against the west edge from y = 1 um, critical halves
+       below
+   * - egress pair
+     - R0, pins west
+     - east column, against the east edge from y = 1 um, critical halves
+       below
+   * - store (64x64)
+     - R0, pins west
+     - against the crossbar edge, east of the middle, in the logic area
+
+The store is placed at the crossbar edge because the wake path runs from
+the top through its read and back.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Partitions use M1 to M5. The top uses M1 to M7, with M6 and M7 over the
+partitions, and power uses M8 and M9.
+
+Clock tree
+----------
+
+The H-tree is a script. It places buffers at computed points and routes on
+M6 and M7 with double width and spacing, from the ``core_clk`` pin to one
+tap per partition (its ``core_clk`` pin at the middle of its crossbar
+edge) and one tap for the top logic. A single trunk, about 73 um long,
+runs from the pin to the centre of the taps' span, in the band above port
+2 at (247.5, 112.7) um, and the tree branches only there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Taps
+     - Distance from the branch point
+     - Arithmetic (partition pitch 99 um, half band 15 um)
+   * - ports 0, 4 and 5
+     - 213 um
+     - 2 x 99 + 15
+   * - ports 1, 3 and 6
+     - 114 um
+     - 99 + 15
+   * - ports 2 and 7
+     - 15 um
+     - 15
+   * - top logic
+     - about 38 um
+     - from 247.5 to 210 um
+
+The imbalance runs east to west within each row as much as between the
+rows, so every branch is matched to the longest in wire length and in
+buffer stages, with detours on the short ones. The arrivals then agree at
+SS and at FF alike. Each partition builds its own tree from its pin. The
+top's own tree starts at its tap with a target latency equal to a
+partition's insertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Target
+     - Limit
+     - Plan
+   * - tap spread
+     - 20 ps
+     - matched branches
+   * - insertion, root to flop
+     - 600 ps
+     - 250 ps H-tree, 300 ps partition, 50 ps margin
+   * - flat skew
+     - 100 ps
+     -
+
+Port budgets count from the mean clock arrival at the port registers, so
+the tap spread, not the insertion, decides how far the link registers of
+the eight partitions lie from that mean.
+
+Power
+-----
+
+The grid is analysed at 0.7 V, TT. The 3% static drop (21 mV) is shared
+as 1.0% (7 mV) for the partition, from its M5 strap pins, and 2.0%
+(14 mV) for the top, from the bumps on M9 to the partitions' pins and the
+band's rails. Macro power is taken as 1.2 mW per 128x64 and 0.8 mW per
+64x64:
+
+   8 x (4 x 1.2 + 0.8) = 8 x 5.6 = 44.8 mW
+
+Each partition has M1 and M2 rails and M5 straps that cross the macros'
+M4 supply stripes. The top has M8 and M9 straps over the whole L except
+the notch, joined to the partitions' M5 straps and the band's rails by via
+stacks. The logic's power comes from the workload run's activity. The bump
+plan is to come.
+
+Sign-off
+--------
+
+Each level has a sign-off configuration, ``chp_port`` and ``chp_plane``,
+with the modes ``func`` and ``shift`` at the slow and fast corners. The
+partition is signed off first and enters the top as a macro with its LEF,
+GDS and Liberty views. The testbench prints the figures of the interface
+document, and the limits hold ``line_cycles`` at 8.0, ``request_cycles``
+at 1.0 and the two latencies at 9 and 7 cycles.
+
+Flat timing across both levels, tap spread, insertion, flat skew,
+utilization, channel widths, the SLVT share (35% at most) and the
+hold-buffer share (under 10% of cell area) are measured by the project's
+own scripts, which the verification plan lists. Figures that rest on the
+register files' typical-only model are estimates.
