@@ -1,0 +1,234 @@
+Partition budgets
+=================
+
+Every ``chp_port`` port facing the top is registered on both sides. The
+partition drives it from a flop, or takes it into a flop next to the pin,
+and the top does the same at the other end, so each boundary path is one
+cycle shared between the two levels. The period T is 1.176 ns. Port delays
+at the partition count from the mean clock arrival at its registers, as
+the top's do, so the clock insertion does not enter them.
+
+.. list-table:: Setup budgets at the partition pins
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Input delay, max
+     - Output delay, max
+     - Partition keeps
+   * - top-facing (``req_``, ``cmd_``, ``wake_``, ``fwd_``, ``srsp_``,
+       ``mrsp_``, ``done_``, ``xin_``, ``xout_``, ``cfg_``, ``sts_``)
+     - 0.70 T = 823 ps
+     - 0.70 T = 823 ps
+     - 0.30 T = 353 ps
+   * - ``core_rst_n``
+     - 0.70 T
+     -
+     - 0.30 T
+   * - link (``lnk_``)
+     - 460 ps
+     - 460 ps
+     - 716 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` in
+       ``shift`` (10 ns)
+     - 5.0 ns
+     - 5.0 ns
+     - 5.0 ns
+
+Clock uncertainty is 30 ps for setup and 10 ps for hold, with 5% derates
+early and late on cells and nets, and 10% on the register-file macros,
+which have a typical view only. The minimum delays are the subject of the
+hold budget below.
+
+Top-facing ports
+----------------
+
+The top takes 0.70 T because its side of a boundary path holds the long
+wires. Its worst path is a crossbar beat. The beat leaves port 4's
+crossbar edge and runs to the multiplexer and register beside port 5, at
+the far end of the L, about 396 um along the band and 30 um across it.
+Its worst launch is a command or merged response from the central logic,
+about 250 um from port 4. The partition's side is short by comparison,
+because its port flops stand next to their pins.
+
+The figures below are estimates at SS. Cell delays are from the ASAP7 RVT
+tables (a flop's clock-to-output about 90 ps, its setup about 20 ps, a
+buffer about 40 ps). Repeated wire on M4 and M6 is taken as about 70 ps
+per 100 um until the first placement measures it.
+
+.. list-table:: Top's side, 823 ps
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - Into the top (ps)
+     - Out of the top (ps)
+   * - top flop, clock to output
+     -
+     - 90
+   * - repeated wire, 426 um in, 250 um out
+     - 300
+     - 175
+   * - 8-to-1 multiplexer
+     - 90
+     -
+   * - top flop, setup
+     - 20
+     -
+   * - setup uncertainty
+     - 30
+     - 30
+   * - late derate, 5%
+     - 20
+     - 15
+   * - total
+     - 460
+     - 310
+   * - margin
+     - 363
+     - 513
+
+.. list-table:: Partition's side, 353 ps
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - Input (ps)
+     - Output (ps)
+   * - flop, clock to output
+     -
+     - 90
+   * - pin buffer
+     - 40
+     - 40
+   * - route between pin and flop, up to 20 um
+     - 15
+     - 15
+   * - flop, setup
+     - 20
+     -
+   * - setup uncertainty
+     - 30
+     - 30
+   * - port register's spread about the mean
+     - 30
+     - 30
+   * - late derate, 5%
+     - 5
+     - 10
+   * - total
+     - 140
+     - 215
+   * - margin
+     - 213
+     - 138
+
+The margins are kept on the top's side for the detours of a congested
+band and for any logic that a unit places in the boundary cycle, such as
+the arbiter's queue write. The
+partition's margin pays for flops that cannot stand right at their pin,
+such as the wake path's store output.
+
+Link ports
+----------
+
+The specification gives the link layer 420 ps at the plane's pins,
+counted from the mean clock arrival. Between a plane pin and the
+partition's link pin sit the top's port buffer in the strip and a few
+micrometres of wire, taken as 40 ps (a buffer at SS, about 35 ps, and the
+wire). The partition's link budget is therefore 420 + 40 = 460 ps, and it
+keeps T - 460 = 716 ps for its own part. The link registers of the eight
+partitions lie within the tap spread (20 ps) of each other, so the plane's
+budget holds for all of them with one number.
+
+Hold
+----
+
+Every minimum delay at the partition pins is 0.0 ns, from the mean clock
+arrival. Each level therefore meets hold on its own as if the other side
+had no delay, with the 10 ps hold uncertainty. The flat analysis adds what
+the budget cannot see, namely the difference between the real launch and
+capture clocks of a boundary path.
+
+.. list-table:: Flat hold residual at FF, per boundary path (estimate)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - ps
+   * - tap spread
+     - 20
+   * - derates on the uncommon clock path, 5% early and 5% late on about
+       250 ps from the branch point to each register
+     - 25
+   * - hold uncertainty
+     - 10
+   * - required data delay
+     - 55
+
+Most boundary paths cross the band and carry some of this in their wire.
+The rest is repaired in the flat run with buffers on the top's side,
+about two FF buffers per path on average. At about 4,000 boundary paths (eight
+partitions with some 500 top-facing pins each) that is about 8,000
+buffers, or about 700 um2, near 2% of the plane's cell area against the
+specification's 10%. Scan hops between neighbouring partitions leave a
+lockup latch that opens on the falling edge, so they have half a shift
+period of hold margin.
+
+IR drop
+-------
+
+The specification allows a 3% static drop per rail, 21 mV at 0.7 V. The
+drops of the two levels add, so the limit is shared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Level
+     - Share
+     - Measured between
+   * - ``chp_port``
+     - 1.0%, 7 mV
+     - its M5 strap pins and every cell and macro pin
+   * - ``chp_plane``
+     - 2.0%, 14 mV
+     - the bumps on M9 and the partitions' M5 pins and the band's rails
+
+The top takes the larger share because its grid carries the current of all
+eight partitions as well as its own, over distances up to half the L
+(about 250 um), on M8 and M9. A partition's current flows at most half a
+strap pitch along its M1 and M2 rails to an M5 strap, and every strap is
+fed by the top's via stacks along its length. Macro power is taken as
+1.2 mW per 128x64 and 0.8 mW per 64x64, 5.6 mW per partition and 44.8 mW
+in all. The logic's power comes from the workload run's activity.
+
+Clock insertion
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Part
+     - ps
+     - Basis
+   * - H-tree, pin to tap
+     - 250
+     - trunk of about 73 um and the longest branch of 213 um, matched on
+       every branch, at about 45 ps per 100 um of double-width M6 and M7
+       (about 130 ps) and the buffer stages
+   * - partition, tap to flop
+     - 300
+     - a tree over 95 x 95 um to about 5,500 flops, through clock gates
+   * - margin
+     - 50
+     -
+   * - limit
+     - 600
+     -
+
+The top's own tree starts at its tap with a target of 300 ps, so the top's
+flops and the partitions' flops see the same mean arrival. Since port
+budgets count from the mean arrival, the split matters for skew and hold,
+not for the port budgets.
