@@ -1,0 +1,221 @@
+Verification plan
+=================
+
+The plane is verified at its ports. A self-checking testbench drives all
+eight link ports and the AHB-Lite port of ``chp_plane`` and compares what
+comes out with a reference model written from the interface document. The
+testbench is written from that document by someone other than the RTL's
+author. It runs in the simulator and in Verilator, which the sign-off
+command uses, so it uses no DPI, writes no files and overrides no
+parameter. None of what this plan describes exists yet, except the
+protocol models of the models document. Every item below is planned, and
+this document will say so for each item as it lands.
+
+Testbench
+---------
+
+The testbench ``chp_tb`` (``tb/chp_tb.sv``) holds one socket model per
+link port and one AHB-Lite master. A socket model obeys the link layer's
+obligations of the integration notes. It clears its credits while ready
+is 0, abandons everything outstanding on any low on ready, sends a line
+only with 8 data credits, sends writeback data only after the WB's FACK,
+and answers each FWD after a turnaround of d cycles (8 unless a run says
+otherwise). The home socket of a line is the port given by address bits
+[2:0]. The home answers the FWD of a WB only after it has received the
+whole line, and a writer that lost ownership before its FACK sends the
+line with cancel set. Each socket keeps a MOESI state per line, so its
+snoop responses and data are those of a real cache unless a run injects
+illegal ones.
+
+Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line and
+has a watchdog. The twelve runs together must stay under 40 seconds,
+because the sign-off command repeats them on netlists and mutants.
+
+Reference model and checkers
+----------------------------
+
+The reference model (``tb/chp_ref_pkg.sv``) follows the interface
+document. It keeps the serialization order of every line, the expected
+FWD and FACK at each port, the seven expected responses of each
+transaction, the merged response, the registers and the error log. Where
+the document leaves an order free, the model accepts any order that keeps
+the fixed rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Checker
+     - Fails when
+   * - serialization
+     - two transactions of one line are active at once, or a waiter is
+       broadcast out of admission order
+   * - forwarded acknowledgement
+     - at one socket the FACK or FWD of a later transaction of a line
+       leaves before that of an earlier one
+   * - responses
+     - a merged response differs from the model, leaves before its FACK
+       or leaves twice, or a transaction never completes
+   * - numbers
+     - a number is reused before its transaction completed, or a woken
+       waiter gets a number other than its predecessor's
+   * - data
+     - a line is lost, changed, duplicated or delivered to the wrong port,
+       with lines keyed on kind, source and tag
+   * - halves
+     - a second half leaves before its critical half, per-source order is
+       broken, or a second half is passed by more than ``LIMIT`` critical
+       halves
+   * - parity
+     - a good beat leaves with bad parity, or a bad one leaves without
+       all eight parity bits inverted
+   * - credits
+     - the plane sends without a credit, returns more credits than its
+       capacity, or drives a valid or a credit while ready is 0
+   * - registers
+     - a read differs from the model, an access does not end within the
+       interface document's bound, or an ERROR is missing or unexpected
+
+Runs
+----
+
+The runs are listed in the plane's design file in this order, and each is
+named by its plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 62 14
+
+   * - Run
+     - Checks
+     - Status
+   * - ``+test=workload``
+     - Sustained traffic on all ports, requests to distinct lines and
+       lines between every pair of ports. Prints ``FIGURE line_cycles``,
+       ``FIGURE request_cycles`` and ``FIGURE peak_occupancy``, and gives
+       the activity for power.
+     - planned
+   * - ``+test=latency``
+     - One request or response at a time. Prints ``FIGURE
+       snoop_latency_cycles`` and ``FIGURE response_latency_cycles`` (R10).
+     - planned
+   * - ``+test=conflict``
+     - Waiters from several ports and their wake order, back-to-back
+       requests to one line, takeover, a link write and a wake read to one
+       slot, the forwarded-acknowledgement rule, and the counterexamples
+       of the protocol models.
+     - planned
+   * - ``+test=moesi``
+     - Every merge of legal states, the illegal combinations and codes 5
+       to 7, responses numbered 23, 24, 31, 32, 47, 48 and 63 (R11), and
+       an owner and the home both sending data (R12).
+     - planned
+   * - ``+test=errors``
+     - Parity errors, undefined opcodes, several errors in one cycle, W1C
+       while errors keep arriving, and the response-queue case of R6.
+     - planned
+   * - ``+test=full``
+     - Table full, store full, and credit starvation on each channel in
+       each direction.
+     - planned
+   * - ``+test=writeback``
+     - R1 with exactly its two lines, writeback data after the FACK, the
+       home's answer after the whole line (S1), and a WB overtaken by an
+       RDO with cancel set (S2).
+     - planned
+   * - ``+test=core_reset``
+     - Core resets in mid-traffic with an open scoreboard entry and a
+       late response to its number (R3, S3), with 0 and 5 credits
+       outstanding each way (R5), abandon on ready low, ERROR on AHB
+       accesses during the reset, and a link transfer and an AHB access in
+       the first cycle after the reset.
+     - planned
+   * - ``+test=ahb``
+     - The register map, an AHB reset alone in mid-traffic with an access
+       in the first cycle after it, short core reset pulses at each phase
+       of the handshake for a read and a write (R4, S4), and a read caught
+       by a core reset (S5).
+     - planned
+   * - ``+test=slow_socket``
+     - The workload's requests with d = 24, showing the rate falling past
+       the depth's floor (R2). Prints ``FIGURE slow_request_cycles``.
+     - planned
+   * - ``+test=random +seed=1``
+     - Mixed traffic of every kind with random delays and credits.
+     - planned
+   * - ``+test=random +seed=2``
+     - The same with another seed.
+     - planned
+
+Depth runs
+----------
+
+R6 and R11 must hold at depths 24, 32 and 48. The sign-off testbench can't
+override parameters, so a project script (``scripts/depth_runs.sh``)
+copies the RTL to the build folder, sets ``TABLE_DEPTH`` in the copy of
+``chp_pkg``, and runs ``+test=errors`` and ``+test=moesi`` at each depth in
+the simulator. It fails when any run fails or when a depth can't be built.
+Status: planned.
+
+Own scripts
+-----------
+
+These scripts cover what the sign-off command does not measure. Each fails
+when its input is missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 60 14
+
+   * - Script
+     - Checks
+     - Status
+   * - scan shift simulation
+     - shifts a pattern through each of the 10 top chains on the routed
+       netlist, in ``shift`` mode, and compares it at ``scan_out``
+     - planned
+   * - four-state simulation
+     - power-up in the simulator from unknown state, and fails when a
+       control output, a table or scoreboard state bit, or a credit count
+       is unknown after reset (R3)
+     - planned
+   * - flat timing
+     - setup and hold across both levels at SS and FF, from each level's
+       routed netlist and parasitics, with the link registers' clock
+       arrivals (R8)
+     - planned
+   * - tap spread
+     - the nine tap arrivals of the H-tree at SS and FF, spread within
+       20 ps (R7), and the insertion within 600 ps
+     - planned
+   * - flat skew
+     - skew over all flops of both levels, within 100 ps
+     - planned
+   * - utilization and channels
+     - partition utilization of 54% and channels of at most 12 um, from
+       the placed layouts
+     - planned
+   * - SLVT share
+     - SLVT cells at most 35% of cells, at each level and flat
+     - planned
+   * - hold-buffer share
+     - hold buffers under 10% of cell area
+     - planned
+
+A short script in CI holds the placed design and the flow's settings to
+the floorplan and scan targets (utilization, keep-outs, pin sides, macro
+orientation, chains and routing layers). It covers R9. Status: planned.
+
+Sign-off
+--------
+
+The sign-off command (``signoff``) covers the rest, with one configuration
+per level. It runs the testbench on the RTL and on the netlists from random
+starts, so R11 is checked on the netlist too. It also checks coverage and
+mutants, equivalence, clock-domain crossings (S4), setup and hold in every
+mode at the slow and fast corners with extracted parasitics and 5% OCV,
+port budgets and skew at the port registers, slew, capacitance and fanout,
+placement, routing and antennas, the power grid and static IR drop, and DRC
+and LVS. CI runs ``signoff run --only lock,design,bench`` on every landing,
+with mutants from the first landing whose testbench passes and coverage
+from RTL freeze on.
