@@ -1,0 +1,54 @@
+# times in ps, loads in fF (the standard cells' units)
+set period 10000.0
+
+# clock
+create_clock -name core_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 30.0 [get_clocks core_clk]
+set_clock_uncertainty -hold 10.0 [get_clocks core_clk]
+
+# ocv
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+# the register files have a typical view only, so they carry twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+
+# modes
+# scan_en is 1 while the chains shift
+set_case_analysis 1 [get_ports scan_en]
+# test_mode is 1 in every test mode and holds the clock gates open
+set_case_analysis 1 [get_ports test_mode]
+
+# port groups
+set top_inputs [get_ports {req_credit cmd_* fwd_* mrsp_* xin_grant_* xout_valid xout_data* xout_perr xout_ctl* cfg_*}]
+set top_outputs [get_ports {req_valid req_opcode* req_tag* req_addr* req_slot* wake_* srsp_* done_* xin_req* xin_valid xin_data* xin_perr xin_ctl* xout_credit sts_*}]
+set link_inputs [get_ports {lnk_rx_*_valid lnk_rx_*_data* lnk_rx_dat_ctl* lnk_tx_*_credit}]
+set link_outputs [get_ports {lnk_rx_*_credit lnk_tx_*_valid lnk_tx_*_data* lnk_tx_dat_ctl* lnk_ready}]
+set test_inputs [get_ports {scan_en test_mode}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports core_clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_rst_n scan_in*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $top_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $link_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $test_inputs
+set_load 4.0 $top_outputs
+set_load 2.0 $link_outputs
+set_load 4.0 [get_ports scan_out*]
+
+# port budgets, from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# every port takes half the shift period, since outputs toggle as the chains shift
+set_input_delay {*}$outside -max [expr {0.5 * $period}] [concat $top_inputs $link_inputs [get_ports {core_rst_n scan_in*}]]
+set_input_delay {*}$outside -min 0.0 [concat $top_inputs $link_inputs [get_ports {core_rst_n scan_in*}]]
+set_output_delay {*}$outside -max [expr {0.5 * $period}] [concat $top_outputs $link_outputs]
+set_output_delay {*}$outside -min 0.0 [concat $top_outputs $link_outputs]
+
+# test ports
+set_input_delay {*}$outside -max [expr {0.5 * $period}] $test_inputs
+set_input_delay {*}$outside -min 0.0 $test_inputs
+# scan_out leaves a lockup latch that opens on the falling edge, so its budget counts from that edge
+set_output_delay {*}$outside -clock_fall -max [expr {0.5 * $period}] [get_ports scan_out*]
+set_output_delay {*}$outside -clock_fall -min 0.0 [get_ports scan_out*]

@@ -1,0 +1,34 @@
+source flow/chp_port/setup.tcl
+
+set stage $::env(STAGE)
+
+if {$stage eq "place_gp"} {
+  load_stage pdn
+  set_dont_use $dont_use
+
+  # first placement orders the chains by location
+  global_placement -density $place_density -skip_initial_place
+  scan_stitch $scan_chains scan_in scan_out core_clk $lockup_master $scan_avoid_last
+  global_connect
+
+  global_placement -timing_driven -density $place_density
+  report_stage place_gp
+  save_stage place_gp
+}
+
+if {$stage eq "place_dp"} {
+  load_stage place_gp
+  set_dont_use $dont_use
+  estimate_parasitics -placement
+
+  # slew, load and fanout first, which also builds the scan enable tree
+  repair_design
+  repair_timing -setup -skip_pin_swap
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+
+  estimate_parasitics -placement
+  report_stage place_dp
+  save_stage place_dp
+}

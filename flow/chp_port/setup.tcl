@@ -1,0 +1,68 @@
+source flow/lib/flow.tcl
+source flow/lib/scan.tcl
+
+# outline
+# cells, taps and register files fill 54% of the core; the core is the whole partition, so
+# neighbours abut at the channel that the top leaves
+set die_width 95.04
+set die_height 95.04
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+
+# register files
+# pairs stand in columns at the west (ingress) and east (egress) edges, pin edges inward;
+# the fakeregfile pins are on its west edge, so the west column is mirrored
+set macro_halo 2.0
+set pair_height 67.2
+set pair_bottom [expr {round(($die_height - $pair_height) / 2 / $row_height) * $row_height}]
+set ingress_pattern *ibuf*
+set egress_pattern *ebuf*
+set store_pattern *pend*
+# the store stands against the crossbar edge east of the middle, pin edge toward the middle,
+# so that the wake path stays short and the clock pin keeps the middle of the edge
+set store_x 62.0
+
+# routing
+set min_layer M1
+set max_layer M5
+set signal_layers M2-$max_layer
+set pin_hor_layers {M4}
+set pin_ver_layers {M3 M5}
+
+# pins by interface; link edge south, crossbar edge north (west to east)
+set clock_x [expr {$die_width / 2}]
+set pin_groups [list \
+  [list top 0.5 9.0 {scan_in* scan_en test_mode}] \
+  [list top 10.0 30.0 {xin_*}] \
+  [list top 30.0 46.5 {req_* fwd_* srsp_* mrsp_* done_*}] \
+  [list top 48.5 60.0 {core_rst_n cmd_* wake_*}] \
+  [list top [expr {$store_x + 8.36 + $macro_halo + 0.5}] 85.5 {xout_* cfg_* sts_*}] \
+  [list top 86.0 94.5 {scan_out*}] \
+  [list bottom 1.0 47.0 {lnk_rx_*}] \
+  [list bottom 48.0 94.0 {lnk_tx_* lnk_ready}] \
+]
+set pin_exclude [list top:[expr {$store_x - $macro_halo}]-[expr {$store_x + 8.36 + $macro_halo}]]
+
+# taps
+# the kit wants a tap within 30 um of every cell; 25 leaves the tap step room
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+# no strap may straddle a register file edge, where it gets no via to the M4 stripes
+set strap_offset 1.0
+
+# scan
+set scan_chains 4
+set scan_enable scan_en
+set lockup_master DLLx1_ASAP7_75t_R
+# synchronizer first stages, which no chain may end on
+set scan_avoid_last {*sync1* *stage1*}
+
+# placement
+set place_density 0.62
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN*}

@@ -1,0 +1,124 @@
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+# libraries at the slow corner
+CELL_LIBS = $(foreach group,INVBUF_RVT_SS_nldm_220122.lib.gz AO_RVT_SS_nldm_211120.lib.gz \
+  OA_RVT_SS_nldm_211120.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group))
+MACRO_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+FLOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+# DFFHQx4 and the other flops without a scan twin stay out of synthesis
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+WRAPPERS = rtl/chp_sram_128x64.sv rtl/chp_sram_64x64.sv rtl/chp_clock_gate.sv rtl/chp_sync2.sv rtl/chp_reset_sync.sv
+
+# designs
+chp_port_SOURCES ?= rtl/chp_pkg.sv $(sort $(wildcard rtl/chp_port*.sv)) $(WRAPPERS)
+chp_port_SDC = constraints/chp_port.func.sdc
+chp_port_MODE_SDCS = constraints/chp_port.func.sdc constraints/chp_port.shift.sdc
+chp_port_CLOCKS = core_clk
+# equivalence holds scan_en low and leaves out the scan outputs, which the source ties low
+chp_port_EQ_CONSTANTS = scan_en:0
+chp_port_EQ_REMOVE_PORTS = scan_out
+chp_port_CHECK_ARGS = --utilization 54 --tolerance 4 --chains 4
+
+FLOW_DESIGNS += chp_port
+
+export THREADS PLATFORM_DIR FLOW_LEFS
+# the flow leaves scan_en and test_mode free, so that shift paths are repaired too
+export SCAN_FREE = 1
+
+# a stage key changes only with the content of what the stage reads, and a stage runs again only when its key changes
+define write_key
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "key $@ changed"; fi
+endef
+
+define run_logged
+	@mkdir -p $(BUILD)/$*/logs
+	@echo "$* $(2): $(BUILD)/$*/logs/$(2).log"
+	@$(1) > $(BUILD)/$*/logs/$(2).log 2>&1 || { tail -40 $(BUILD)/$*/logs/$(2).log; exit 1; }
+endef
+
+stage_env = DESIGN=$* BUILD_DIR=$(BUILD)/$* FLOW_SDC=$($*_SDC) FLOW_LIBS="$(CELL_LIBS) $(MACRO_LIBS)"
+synth_env = DESIGN=$* SYNTH_OUT=$(BUILD)/$*/synth SYNTH_NETLIST=$(BUILD)/$*/synth.v SYNTH_SDC=$($*_SDC) \
+  SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SOURCES="$($*_SOURCES)"
+flow_lib = $(sort $(wildcard flow/lib/*.tcl))
+
+.PHONY: FORCE
+FORCE:
+.SECONDEXPANSION:
+
+# keys
+$(BUILD)/%/synth.key: FORCE
+	$(call write_key,$($*_SOURCES) $($*_SDC) tools/synth.tcl,$* $(CELL_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE))
+$(BUILD)/%/floorplan.key: $(BUILD)/%/synth.key FORCE
+	$(call write_key,$< $(flow_lib) flow/$*/setup.tcl flow/$*/floorplan.tcl,$(FLOW_LEFS) $(THREADS))
+$(BUILD)/%/pdn.key: $(BUILD)/%/floorplan.key FORCE
+	$(call write_key,$< flow/$*/pdn.tcl,)
+$(BUILD)/%/place_gp.key: $(BUILD)/%/pdn.key FORCE
+	$(call write_key,$< flow/$*/place.tcl,)
+$(BUILD)/%/place_dp.key: $(BUILD)/%/place_gp.key FORCE
+	$(call write_key,$< flow/$*/place.tcl,)
+
+# stages
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.key
+	$(call run_logged,$(synth_env) $(SYNTH_RUN),synth)
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.key $(BUILD)/%/synth.v
+	$(call run_logged,$(stage_env) NETLIST=$(BUILD)/$*/synth.v $(PNR_RUN) flow/$*/floorplan.tcl,floorplan)
+$(BUILD)/%/pdn.odb: $(BUILD)/%/pdn.key $(BUILD)/%/floorplan.odb
+	$(call run_logged,$(stage_env) $(PNR_RUN) flow/$*/pdn.tcl,pdn)
+$(BUILD)/%/place_gp.odb: $(BUILD)/%/place_gp.key $(BUILD)/%/pdn.odb
+	$(call run_logged,$(stage_env) STAGE=place_gp $(PNR_RUN) flow/$*/place.tcl,place_gp)
+$(BUILD)/%/place_dp.odb: $(BUILD)/%/place_dp.key $(BUILD)/%/place_gp.odb
+	$(call run_logged,$(stage_env) STAGE=place_dp $(PNR_RUN) flow/$*/place.tcl,place_dp)
+
+# checks of a stage: every mode's constraints match and constrain, macros are legal, supplies are joined
+$(BUILD)/%/place_gp.checked: $(BUILD)/%/place_gp.odb flow/lib/check_stage.tcl $$($$*_MODE_SDCS)
+	@for sdc in $($*_MODE_SDCS); do \
+	  log=$(BUILD)/$*/logs/check_place_gp.$$(basename $$sdc .sdc).log; echo "$* check with $$sdc: $$log"; \
+	  $(stage_env) FLOW_SDC=$$sdc STAGE=place_gp $(PNR_RUN) flow/lib/check_stage.tcl > $$log 2>&1 || { grep FAIL $$log; exit 1; }; \
+	done
+	@touch $@
+
+$(BUILD)/%/place_gp.eq: $(BUILD)/%/place_gp.odb
+	$(synth_env) EQ_CLOCKS="$($*_CLOCKS)" EQ_CONSTANTS="$($*_EQ_CONSTANTS)" EQ_REMOVE_PORTS="$($*_EQ_REMOVE_PORTS)" \
+	  $(EQ_RUN) $* $(BUILD)/$*/place_gp.v $(BUILD)/$*/synth/stages $(BUILD)/$*/eqcheck
+
+define flow_design
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-place_gp $(1)-eqcheck $(1)-check-floorplan
+.SECONDARY: $(foreach stage,synth floorplan pdn place_gp place_dp,$(BUILD)/$(1)/$(stage).key) \
+  $(BUILD)/$(1)/synth.v $(foreach stage,floorplan pdn place_gp place_dp,$(BUILD)/$(1)/$(stage).odb)
+$(1)-synth: $(BUILD)/$(1)/synth.v
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
+$(1)-pdn: $(BUILD)/$(1)/pdn.odb
+$(1)-place_gp: $(BUILD)/$(1)/place_gp.odb
+$(1)-place: $(BUILD)/$(1)/place_dp.odb
+$(1)-eqcheck: $(BUILD)/$(1)/place_gp.odb
+	$$(MAKE) --no-print-directory -B $(BUILD)/$(1)/place_gp.eq
+$(1)-check-floorplan: $(BUILD)/$(1)/place_gp.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/$(1)/place_gp.def --setup flow/$(1)/setup.tcl \
+	  $$(addprefix --lef ,$(FLOW_LEFS)) $$($(1)_CHECK_ARGS)
+endef
+$(foreach design,$(FLOW_DESIGNS),$(eval $(call flow_design,$(design))))
+
+# ci
+.PHONY: ci-flow ci-eqcheck ci-floorplan check-floorplan-cases
+ci-flow: $(BUILD)/chp_port/place_gp.checked
+ci-eqcheck: chp_port-eqcheck
+ci-floorplan: chp_port-check-floorplan check-floorplan-cases
+
+# the check must fail on each bad case
+check-floorplan-cases:
+	@for case in tests/cases/check_floorplan/*.def; do \
+	  if python3 scripts/check_floorplan.py --def $$case --setup flow/chp_port/setup.tcl \
+	      $(addprefix --lef ,$(FLOW_LEFS)) $(chp_port_CHECK_ARGS) > $(BUILD)/check_floorplan_case.log 2>&1; then \
+	    echo "check_floorplan passed the bad case $$case"; exit 1; \
+	  else \
+	    echo "check_floorplan failed the bad case $$case, as it should:"; grep FAIL $(BUILD)/check_floorplan_case.log | head -5; \
+	  fi; \
+	done
