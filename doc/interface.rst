@@ -406,7 +406,8 @@ any low on ready it abandons every outstanding request, snoop and partly
 sent line and sends nothing that belongs to them afterwards.
 
 A core reset alone (``core_rst_n``) returns all core state to its reset
-value: registers take their defaults, every transaction, waiter, buffer
+value, except the AHB handshake's address, data and error-flag registers,
+which have none. Registers take their defaults, every transaction, waiter, buffer
 and credit is dropped, the counters and error log clear, and ready falls.
 While the core domain is in reset, every AHB access ends with ERROR and
 has no effect.
@@ -965,8 +966,9 @@ captured by the partition's input flop at edge t gives the first beat from
 its output flop at edge t+3, and the other seven beats follow on
 consecutive cycles, so back-to-back grants give back-to-back lines. The
 port accepts ``cmd_req``, ``cmd_link`` and ``cmd_wake`` in one cycle and
-applies them in that order. The wake latency is not fixed, because the
-serializer matches ``wake_txn``. The FWD, FACK and merged-response paths
+applies them in that order. The latency from ``cmd_wake_valid`` to
+``wake_valid`` is fixed and the same at every port, because the top takes
+the eight ``wake_`` buses through one AND-OR gated by ``wake_valid``. The FWD, FACK and merged-response paths
 need no back pressure, since a number is reused only after every port has
 finished with it. The response queue holds ``TABLE_DEPTH`` merged
 responses plus one error response per request credit.
