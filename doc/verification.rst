@@ -8,8 +8,8 @@ testbench is written from that document by someone other than the RTL's
 author. It runs in the simulator and in Verilator, which the sign-off
 command uses, so it uses no DPI, writes no files and overrides no
 parameter. None of what this plan describes exists yet, except the
-protocol models of the models document. Every item below is planned, and
-this document will say so for each item as it lands.
+protocol models of the models document, so every item below is marked
+planned until it lands.
 
 Testbench
 ---------
