@@ -6,9 +6,9 @@ module ICGx1_ASAP7_75t_R (
   input  wire CLK
 );
 
-  reg enable_latched;
+  logic enable_latched;
 
-  always @(CLK or ENA or SE) begin
+  always_latch begin
     if (!CLK) begin
       enable_latched = ENA | SE;
     end
