@@ -100,8 +100,8 @@ $(1)-place_gp: $(BUILD)/$(1)/place_gp.odb
 $(1)-place: $(BUILD)/$(1)/place_dp.odb
 $(1)-eqcheck: $(BUILD)/$(1)/place_gp.odb
 	$$(MAKE) --no-print-directory -B $(BUILD)/$(1)/place_gp.eq
-$(1)-check-floorplan: $(BUILD)/$(1)/place_gp.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/$(1)/place_gp.def --setup flow/$(1)/setup.tcl \
+$(1)-check-floorplan: $(BUILD)/$(1)/place_dp.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/$(1)/place_dp.def --setup flow/$(1)/setup.tcl \
 	  $$(addprefix --lef ,$(FLOW_LEFS)) $$($(1)_CHECK_ARGS)
 endef
 $(foreach design,$(FLOW_DESIGNS),$(eval $(call flow_design,$(design))))
@@ -112,13 +112,19 @@ ci-flow: $(BUILD)/chp_port/place_gp.checked
 ci-eqcheck: chp_port-eqcheck
 ci-floorplan: chp_port-check-floorplan check-floorplan-cases
 
-# the check must fail on each bad case
-check-floorplan-cases:
-	@for case in tests/cases/check_floorplan/*.def; do \
-	  if python3 scripts/check_floorplan.py --def $$case --setup flow/chp_port/setup.tcl \
-	      $(addprefix --lef ,$(FLOW_LEFS)) $(chp_port_CHECK_ARGS) > $(BUILD)/check_floorplan_case.log 2>&1; then \
-	    echo "check_floorplan passed the bad case $$case"; exit 1; \
+# each case spoils the placed partition in one way, and the check must fail on it with the expected message
+check-floorplan-cases: $(BUILD)/chp_port/place_dp.odb
+	@mkdir -p $(BUILD)/check_floorplan
+	@cases=$$(ls tests/cases/check_floorplan/*.sed); [ -n "$$cases" ] || { echo "no bad cases"; exit 1; }; \
+	for case in $$cases; do \
+	  name=$$(basename $$case .sed); expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  sed -f $$case $(BUILD)/chp_port/place_dp.def > $(BUILD)/check_floorplan/$$name.def; \
+	  if python3 scripts/check_floorplan.py --def $(BUILD)/check_floorplan/$$name.def --setup flow/chp_port/setup.tcl \
+	      $(addprefix --lef ,$(FLOW_LEFS)) $(chp_port_CHECK_ARGS) > $(BUILD)/check_floorplan/$$name.log 2>&1; then \
+	    echo "$$name: the check passed a bad floorplan"; exit 1; \
+	  elif ! grep -q "FAIL: .*$$expect" $(BUILD)/check_floorplan/$$name.log; then \
+	    echo "$$name: the check failed without the expected message '$$expect'"; cat $(BUILD)/check_floorplan/$$name.log; exit 1; \
 	  else \
-	    echo "check_floorplan failed the bad case $$case, as it should:"; grep FAIL $(BUILD)/check_floorplan_case.log | head -5; \
+	    echo "$$name: $$(grep FAIL $(BUILD)/check_floorplan/$$name.log | head -1)"; \
 	  fi; \
 	done

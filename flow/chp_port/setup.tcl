@@ -2,10 +2,10 @@ source flow/lib/flow.tcl
 source flow/lib/scan.tcl
 
 # outline
-# cells, taps and register files fill 54% of the core; the core is the whole partition, so
-# neighbours abut at the channel that the top leaves
-set die_width 95.04
-set die_height 95.04
+# the first synthesis gives 3,361 um2 of cells and 1,330 um2 of register files; scan flops add 536 um2
+# (7,358 flops) and taps 37 um2, so a square of 98.82 um (366 rows) holds them at 54%
+set die_width 98.82
+set die_height 98.82
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
@@ -21,7 +21,7 @@ set egress_pattern *ebuf*
 set store_pattern *pend*
 # the store stands against the crossbar edge east of the middle, pin edge toward the middle,
 # so that the wake path stays short and the clock pin keeps the middle of the edge
-set store_x 62.0
+set store_x 64.5
 
 # routing
 set min_layer M1
@@ -32,17 +32,18 @@ set pin_ver_layers {M3 M5}
 
 # pins by interface; link edge south, crossbar edge north (west to east)
 set clock_x [expr {$die_width / 2}]
+set store_east [expr {$store_x + 8.36 + $macro_halo}]
 set pin_groups [list \
   [list top 0.5 9.0 {scan_in* scan_en test_mode}] \
-  [list top 10.0 30.0 {xin_*}] \
-  [list top 30.0 46.5 {req_* fwd_* srsp_* mrsp_* done_*}] \
-  [list top 48.5 60.0 {core_rst_n cmd_* wake_*}] \
-  [list top [expr {$store_x + 8.36 + $macro_halo + 0.5}] 85.5 {xout_* cfg_* sts_*}] \
-  [list top 86.0 94.5 {scan_out*}] \
-  [list bottom 1.0 47.0 {lnk_rx_*}] \
-  [list bottom 48.0 94.0 {lnk_tx_* lnk_ready}] \
+  [list top 10.0 31.0 {xin_*}] \
+  [list top 31.0 [expr {$clock_x - 1.0}] {req_* fwd_* srsp_* mrsp_* done_*}] \
+  [list top [expr {$clock_x + 1.0}] [expr {$store_x - $macro_halo}] {core_rst_n cmd_* wake_*}] \
+  [list top [expr {$store_east + 0.5}] [expr {$die_width - 10.0}] {xout_* cfg_* sts_*}] \
+  [list top [expr {$die_width - 9.5}] [expr {$die_width - 0.5}] {scan_out*}] \
+  [list bottom 1.0 [expr {$clock_x - 0.5}] {lnk_rx_*}] \
+  [list bottom [expr {$clock_x + 0.5}] [expr {$die_width - 1.0}] {lnk_tx_* lnk_ready}] \
 ]
-set pin_exclude [list top:[expr {$store_x - $macro_halo}]-[expr {$store_x + 8.36 + $macro_halo}]]
+set pin_exclude [list top:[expr {$store_x - $macro_halo}]-$store_east]
 
 # taps
 # the kit wants a tap within 30 um of every cell; 25 leaves the tap step room

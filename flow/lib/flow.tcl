@@ -47,6 +47,38 @@ proc report_stage {stage} {
   report_tns -digits 1 >> $report.wns.rpt
   report_checks -path_delay max -group_path_count 30 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report.setup.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt
+  report_counts $report.counts.rpt
+}
+
+# cells by kind; taps and endcaps are counted apart, as sign-off leaves them out of the cell count
+proc report_counts {file} {
+  set counts [dict create cells 0 area 0.0 taps 0 macros 0 flops 0 latches 0 clock_gates 0 buffers 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[$master isBlock]} {
+      dict incr counts macros
+      continue
+    }
+    if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      dict incr counts taps
+      continue
+    }
+    dict incr counts cells
+    dict set counts area [expr {[dict get $counts area] + $area}]
+    switch -glob $name {
+      SDFH* - DFF* { dict incr counts flops }
+      DLL* - DHL* { dict incr counts latches }
+      ICG* { dict incr counts clock_gates }
+      BUF* - INV* { dict incr counts buffers }
+    }
+  }
+  set out [open $file w]
+  dict for {key value} $counts {
+    puts $out [format "%-12s %s" $key [expr {$key eq "area" ? [format %.1f $value] : $value}]]
+  }
+  close $out
 }
 
 # instances whose master is a block, such as the register files

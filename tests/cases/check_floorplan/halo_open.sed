@@ -1,0 +1,2 @@
+# expect: no placement blockage
+/PLACEMENT RECT ( 62500 /d

@@ -1,0 +1,2 @@
+# expect: utilization
+s/^DIEAREA .*/DIEAREA ( 0 0 ) ( 120000 120000 ) ;/
