@@ -1,0 +1,97 @@
+# times in ps, loads in fF (the standard cells' units)
+set period 1176.0
+set ahb_period 4000.0
+
+# clocks
+create_clock -name core_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 30.0 [get_clocks core_clk]
+set_clock_uncertainty -hold 10.0 [get_clocks core_clk]
+create_clock -name ahb_clk -period $ahb_period [get_ports ahb_clk]
+set_clock_uncertainty -setup 30.0 [get_clocks ahb_clk]
+set_clock_uncertainty -hold 10.0 [get_clocks ahb_clk]
+
+# ocv
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# modes
+# Functional mode holds the scan enable low. The flow leaves it free (SCAN_FREE set), so that the
+# shift paths get hold repair in the same run.
+if {![info exists ::env(SCAN_FREE)]} {
+  # scan_en is 0 in functional mode
+  set_case_analysis 0 [get_ports scan_en]
+}
+# test_mode is 0 in functional mode, which leaves the clock gates to their enables and the reset
+# synchronizers to their resets
+set_case_analysis 0 [get_ports test_mode]
+
+# port groups
+set link_inputs [get_ports {lnk*_rx_*_valid lnk*_rx_*_data* lnk*_rx_dat_ctl* lnk*_tx_*_credit}]
+set link_outputs [get_ports {lnk*_rx_*_credit lnk*_tx_*_valid lnk*_tx_*_data* lnk*_tx_dat_ctl* lnk*_ready}]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set reset_inputs [get_ports {core_rst_n ahb_rst_n}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk ahb_clk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $link_inputs $ahb_inputs $reset_inputs [get_ports {scan_en test_mode scan_in*}]]
+set_load 2.0 $link_outputs
+set_load 4.0 [concat $ahb_outputs [get_ports {irq scan_out*}]]
+
+# port budgets, from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set outside_ahb [at_mean_arrival ahb_clk]
+
+# link ports
+set_input_delay {*}$outside -max 420.0 $link_inputs
+set_input_delay {*}$outside -min 0.0 $link_inputs
+set_output_delay {*}$outside -max 420.0 $link_outputs
+set_output_delay {*}$outside -min 0.0 $link_outputs
+
+# AHB-Lite port
+set_input_delay {*}$outside_ahb -max 1600.0 $ahb_inputs
+set_input_delay {*}$outside_ahb -min 0.0 $ahb_inputs
+set_output_delay {*}$outside_ahb -max 1600.0 $ahb_outputs
+set_output_delay {*}$outside_ahb -min 0.0 $ahb_outputs
+
+# interrupt, registered in the core domain and taken by the service controller beside the notch
+set_output_delay {*}$outside -max [expr {0.5 * $period}] [get_ports irq]
+set_output_delay {*}$outside -min 0.0 [get_ports irq]
+
+# test ports
+set_input_delay {*}$outside -max [expr {0.70 * $period}] [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+# scan_en is static while the functional clocks run. When the flow leaves it free it is timed
+# from the pin at both clocks, so that its buffer tree is built short.
+set_input_delay {*}$outside -max 0.0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+set_input_delay {*}$outside_ahb -max 0.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$outside_ahb -min 0.0 -add_delay [get_ports scan_en]
+# the partitions' chains end on lockup latches that open on the falling edge, so scan_out counts from that edge
+set_output_delay {*}$outside -clock_fall -max [expr {0.70 * $period}] [get_ports scan_out*]
+set_output_delay {*}$outside -clock_fall -min 0.0 [get_ports scan_out*]
+
+# resets
+# Both resets are asserted asynchronously at their synchronizers and carry no input delay. The wire
+# to the synchronizers is bounded by one core period, and the release is timed by the
+# synchronizers' own flops, so it has no hold check.
+set_max_delay $period -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# register port crossings
+# The AHB-Lite slave and the register file meet through a four-phase handshake. Request and
+# acknowledge each pass a two-flop synchronizer, and the address, write data, read data and error
+# flag are held stable while the request is up, so these paths only need to settle within one core
+# period whatever the phase of the two clocks.
+set ahb_request [get_cells u_ahb_slave.hs_req*]
+set core_acknowledge [get_cells u_csr.hs_ack*]
+set request_sync [get_pins u_csr.u_req_sync.stage1*/D]
+set acknowledge_sync [get_pins u_ahb_slave.u_ack_sync.stage1*/D]
+set_max_delay $period -ignore_clock_latency -from $ahb_request -to $request_sync
+set_false_path -hold -from $ahb_request -to $request_sync
+set_max_delay $period -ignore_clock_latency -from $core_acknowledge -to $acknowledge_sync
+set_false_path -hold -from $core_acknowledge -to $acknowledge_sync
+set held_buses [get_cells {u_ahb_slave.hs_addr* u_ahb_slave.hs_write* u_ahb_slave.hs_wdata* u_csr.hs_rdata* u_csr.hs_error*}]
+set_max_delay $period -ignore_clock_latency -from $held_buses
+set_false_path -hold -from $held_buses

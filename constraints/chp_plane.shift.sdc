@@ -1,0 +1,67 @@
+# times in ps, loads in fF (the standard cells' units)
+set period 10000.0
+set ahb_period 10000.0
+
+# clocks
+create_clock -name core_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 30.0 [get_clocks core_clk]
+set_clock_uncertainty -hold 10.0 [get_clocks core_clk]
+create_clock -name ahb_clk -period $ahb_period [get_ports ahb_clk]
+set_clock_uncertainty -setup 30.0 [get_clocks ahb_clk]
+set_clock_uncertainty -hold 10.0 [get_clocks ahb_clk]
+
+# ocv
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# modes
+# scan_en is 1 while the chains shift
+set_case_analysis 1 [get_ports scan_en]
+# test_mode is 1 in every test mode, which holds the clock gates open and the reset synchronizers
+# out of reset
+set_case_analysis 1 [get_ports test_mode]
+
+# port groups
+set link_inputs [get_ports {lnk*_rx_*_valid lnk*_rx_*_data* lnk*_rx_dat_ctl* lnk*_tx_*_credit}]
+set link_outputs [get_ports {lnk*_rx_*_credit lnk*_tx_*_valid lnk*_tx_*_data* lnk*_tx_dat_ctl* lnk*_ready}]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set reset_inputs [get_ports {core_rst_n ahb_rst_n}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk ahb_clk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $link_inputs $ahb_inputs $reset_inputs [get_ports {scan_en test_mode scan_in*}]]
+set_load 2.0 $link_outputs
+set_load 4.0 [concat $ahb_outputs [get_ports {irq scan_out*}]]
+
+# port budgets, from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set outside_ahb [at_mean_arrival ahb_clk]
+
+# every port takes half the shift period, since outputs toggle as the chains shift
+set core_inputs [concat $link_inputs [get_ports scan_in*]]
+set core_outputs [concat $link_outputs [get_ports {irq scan_out*}]]
+set_input_delay {*}$outside -max [expr {0.5 * $period}] $core_inputs
+set_input_delay {*}$outside -min 0.0 $core_inputs
+set_output_delay {*}$outside -max [expr {0.5 * $period}] $core_outputs
+set_output_delay {*}$outside -min 0.0 $core_outputs
+set_input_delay {*}$outside_ahb -max [expr {0.5 * $ahb_period}] $ahb_inputs
+set_input_delay {*}$outside_ahb -min 0.0 $ahb_inputs
+set_output_delay {*}$outside_ahb -max [expr {0.5 * $ahb_period}] $ahb_outputs
+set_output_delay {*}$outside_ahb -min 0.0 $ahb_outputs
+
+# The crossings between the register port and the core keep their functional bound of one core
+# period in shift, where the two clocks stay asynchronous.
+set core_period 1176.0
+set ahb_request [get_cells u_ahb_slave.hs_req*]
+set core_acknowledge [get_cells u_csr.hs_ack*]
+set request_sync [get_pins u_csr.u_req_sync.stage1*/D]
+set acknowledge_sync [get_pins u_ahb_slave.u_ack_sync.stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from $ahb_request -to $request_sync
+set_false_path -hold -from $ahb_request -to $request_sync
+set_max_delay $core_period -ignore_clock_latency -from $core_acknowledge -to $acknowledge_sync
+set_false_path -hold -from $core_acknowledge -to $acknowledge_sync
+set held_buses [get_cells {u_ahb_slave.hs_addr* u_ahb_slave.hs_write* u_ahb_slave.hs_wdata* u_csr.hs_rdata* u_csr.hs_error*}]
+set_max_delay $core_period -ignore_clock_latency -from $held_buses
+set_false_path -hold -from $held_buses
