@@ -1,0 +1,38 @@
+source flow/chp_plane/setup.tcl
+
+load_stage floorplan
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# M9 straps run over the whole L and drop via stacks onto the rails. The notch's routing
+# blockage keeps them out of it.
+set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
+define_pdn_grid -name plane -pins M9
+add_pdn_stripe -grid plane -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid plane -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid plane -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+add_pdn_connect -grid plane -layers {M1 M2}
+add_pdn_connect -grid plane -layers {M2 M9}
+
+# M8 straps over the partitions, down to their M5 straps and up to M9. They are centred on
+# the partition so that none runs past its edge into the rows. M8 over the band's rails would
+# sit in the core grid, where pdngen takes every rail between two M8 straps for an unjoined
+# channel (PDN-0179) although the rails are joined to M9, so the band has M9 alone.
+set block [ord::get_db_block]
+set port_height [expr {[[[ord::get_db] findMaster $partition_master] getHeight] / double([$block getDbUnitsPerMicron])}]
+set pairs [expr {int($port_height / $strap_pitch)}]
+set pattern [expr {($pairs - 1) * $strap_pitch + $strap_pitch / 2 + $strap_width}]
+define_pdn_grid -name partitions -macro -cells $partition_master
+add_pdn_stripe -grid partitions -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset [expr {($port_height - $pattern) / 2}]
+add_pdn_connect -grid partitions -layers {M5 M8}
+add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+pdngen -failed_via_report $build/reports/pdn.failed_vias.rpt
+
+report_stage pdn
+save_stage pdn

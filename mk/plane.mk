@@ -1,0 +1,34 @@
+# top level: the partitions come in as hardened views
+PLANE_PORT_VIEWS ?= $(BUILD)/chp_port/views
+PLANE_PORT_LEF ?= $(PLANE_PORT_VIEWS)/chp_port.lef
+PLANE_PORT_LIB ?= $(PLANE_PORT_VIEWS)/chp_port_slow.lib
+
+chp_plane_SOURCES ?= rtl/chp_pkg.sv $(filter-out rtl/chp_pkg.sv rtl/chp_port%.sv $(WRAPPERS),$(sort $(wildcard rtl/chp_*.sv))) $(WRAPPERS)
+chp_plane_SDC = constraints/chp_plane.func.sdc
+chp_plane_MODE_SDCS = constraints/chp_plane.func.sdc constraints/chp_plane.shift.sdc
+chp_plane_CLOCKS = core_clk ahb_clk
+chp_plane_EQ_CONSTANTS = scan_en:0
+chp_plane_EQ_REMOVE_PORTS = scan_out
+
+# the stage targets (chp_plane-synth, -floorplan, -pdn, -place_gp, -place); mk/flow.mk has
+# expanded its own list by the time this file is read
+$(eval $(call flow_design,chp_plane))
+
+# the top runs on four threads, with the partition's views in place of the register files, and
+# keeps the flop with asynchronous clear that its reset synchronizers need
+$(BUILD)/chp_plane/%: THREADS = 4
+$(BUILD)/chp_plane/%: MACRO_LIBS = $(PLANE_PORT_LIB)
+$(BUILD)/chp_plane/%: FLOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLANE_PORT_LEF)
+$(BUILD)/chp_plane/%: SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*
+
+$(BUILD)/chp_plane/synth.key: $(PLANE_PORT_LIB)
+$(BUILD)/chp_plane/floorplan.key: $(PLANE_PORT_LEF)
+
+# picture of the placed plane
+.PHONY: chp_plane-image
+chp_plane-image: $(BUILD)/chp_plane/place_dp.odb
+	@mkdir -p doc/images
+	IMAGE_DEF=$(BUILD)/chp_plane/place_dp.def IMAGE_PNG=doc/images/chp_plane_placement.png \
+	  IMAGE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLANE_PORT_LEF)" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/chp_plane/image.tcl
