@@ -190,6 +190,11 @@ module chp_port
   logic              reserve;
   logic              error_push;
   logic [TAG_W-1:0]  error_tag;
+  logic              store_valid;
+  logic [SLOT_W-1:0] store_slot;
+  logic [OPC_W-1:0]  store_opcode;
+  logic [TAG_W-1:0]  store_tag;
+  logic [ADDR_W-1:0] store_addr;
 
   chp_port_reqq u_reqq (
     .clk            (core_clk),
@@ -200,6 +205,11 @@ module chp_port
     .alloc_valid    (alloc_valid),
     .alloc_slot     (alloc_slot),
     .reserve        (reserve),
+    .store_valid    (store_valid),
+    .store_slot     (store_slot),
+    .store_opcode   (store_opcode),
+    .store_tag      (store_tag),
+    .store_addr     (store_addr),
     .request_release(request_release),
     .error_push     (error_push),
     .error_tag      (error_tag),
@@ -220,11 +230,11 @@ module chp_port
     .alloc_valid    (alloc_valid),
     .alloc_slot     (alloc_slot),
     .reserve        (reserve),
-    .store_valid    (req_valid),
-    .store_slot     (req_slot),
-    .store_opcode   (req_opcode),
-    .store_tag      (req_tag),
-    .store_addr     (req_addr),
+    .store_valid    (store_valid),
+    .store_slot     (store_slot),
+    .store_opcode   (store_opcode),
+    .store_tag      (store_tag),
+    .store_addr     (store_addr),
     .cmd_req_valid  (cmd_req_valid),
     .cmd_req_pend   (cmd_req_pend),
     .cmd_req_slot   (cmd_req_slot),

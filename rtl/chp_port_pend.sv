@@ -10,7 +10,7 @@ module chp_port_pend
   output logic [SLOT_W-1:0] alloc_slot,
   input  logic              reserve,
 
-  // store write, from the offer register
+  // store write, beside the offer register
   input  logic              store_valid,
   input  logic [SLOT_W-1:0] store_slot,
   input  logic [OPC_W-1:0]  store_opcode,

@@ -14,6 +14,13 @@ module chp_port_reqq
   input  logic [SLOT_W-1:0] alloc_slot,
   output logic              reserve,
 
+  // store write, one cycle after the reservation
+  output logic              store_valid,
+  output logic [SLOT_W-1:0] store_slot,
+  output logic [OPC_W-1:0]  store_opcode,
+  output logic [TAG_W-1:0]  store_tag,
+  output logic [ADDR_W-1:0] store_addr,
+
   // link credit and error response
   output logic              request_release,
   output logic              error_push,
@@ -129,7 +136,7 @@ module chp_port_reqq
     assign entry[i] = stored;
   end
 
-  // offer register
+  // offer register, and a copy for the store write so that the offer flops drive only their pins
   always_ff @(posedge clk) begin
     if (reset) begin
       req_valid <= 1'b0;
@@ -139,12 +146,20 @@ module chp_port_reqq
       req_slot <= '0;
       sts_req_rx <= 1'b0;
       sts_err_opcode <= 1'b0;
+      store_valid <= 1'b0;
+      store_slot <= '0;
+      store_opcode <= '0;
+      store_tag <= '0;
+      store_addr <= '0;
     end else begin
       req_valid <= take;
       {req_opcode, req_tag, req_addr} <= take ? head_entry : '0;
       req_slot <= take ? alloc_slot : '0;
       sts_req_rx <= incoming;
       sts_err_opcode <= error_push;
+      store_valid <= take;
+      {store_opcode, store_tag, store_addr} <= take ? head_entry : '0;
+      store_slot <= take ? alloc_slot : '0;
     end
   end
 
