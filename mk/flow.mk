@@ -47,7 +47,7 @@ stage_env = DESIGN=$* BUILD_DIR=$(BUILD)/$* FLOW_SDC=$($*_SDC) FLOW_LIBS="$(CELL
 synth_env = DESIGN=$* SYNTH_OUT=$(BUILD)/$*/synth SYNTH_NETLIST=$(BUILD)/$*/synth.v SYNTH_SDC=$($*_SDC) \
   SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
   SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SOURCES="$($*_SOURCES)"
-flow_lib = $(sort $(wildcard flow/lib/*.tcl))
+flow_lib = flow/lib/flow.tcl flow/lib/scan.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -64,6 +64,8 @@ $(BUILD)/%/place_gp.key: $(BUILD)/%/pdn.key FORCE
 	$(call write_key,$< flow/$*/place.tcl,)
 $(BUILD)/%/place_dp.key: $(BUILD)/%/place_gp.key FORCE
 	$(call write_key,$< flow/$*/place.tcl,)
+$(BUILD)/%/cts.key: $(BUILD)/%/place_dp.key FORCE
+	$(call write_key,$< flow/$*/clock.tcl,)
 
 # stages
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.key
@@ -76,6 +78,8 @@ $(BUILD)/%/place_gp.odb: $(BUILD)/%/place_gp.key $(BUILD)/%/pdn.odb
 	$(call run_logged,$(stage_env) STAGE=place_gp $(PNR_RUN) flow/$*/place.tcl,place_gp)
 $(BUILD)/%/place_dp.odb: $(BUILD)/%/place_dp.key $(BUILD)/%/place_gp.odb
 	$(call run_logged,$(stage_env) STAGE=place_dp $(PNR_RUN) flow/$*/place.tcl,place_dp)
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.key $(BUILD)/%/place_dp.odb
+	$(call run_logged,$(stage_env) $(PNR_RUN) flow/$*/clock.tcl,cts)
 
 # checks of a stage: every mode's constraints match and constrain, macros are legal, supplies are joined
 $(BUILD)/%/place_gp.checked: $(BUILD)/%/place_gp.odb flow/lib/check_stage.tcl $$($$*_MODE_SDCS)
@@ -90,14 +94,15 @@ $(BUILD)/%/place_gp.eq: $(BUILD)/%/place_gp.odb
 	  $(EQ_RUN) $* $(BUILD)/$*/place_gp.v $(BUILD)/$*/synth/stages $(BUILD)/$*/eqcheck
 
 define flow_design
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-place_gp $(1)-eqcheck $(1)-check-floorplan
-.SECONDARY: $(foreach stage,synth floorplan pdn place_gp place_dp,$(BUILD)/$(1)/$(stage).key) \
-  $(BUILD)/$(1)/synth.v $(foreach stage,floorplan pdn place_gp place_dp,$(BUILD)/$(1)/$(stage).odb)
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-place_gp $(1)-cts $(1)-eqcheck $(1)-check-floorplan
+.SECONDARY: $(foreach stage,synth floorplan pdn place_gp place_dp cts,$(BUILD)/$(1)/$(stage).key) \
+  $(BUILD)/$(1)/synth.v $(foreach stage,floorplan pdn place_gp place_dp cts,$(BUILD)/$(1)/$(stage).odb)
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-pdn: $(BUILD)/$(1)/pdn.odb
 $(1)-place_gp: $(BUILD)/$(1)/place_gp.odb
 $(1)-place: $(BUILD)/$(1)/place_dp.odb
+$(1)-cts: $(BUILD)/$(1)/cts.odb
 $(1)-eqcheck: $(BUILD)/$(1)/place_gp.odb
 	$$(MAKE) --no-print-directory -B $(BUILD)/$(1)/place_gp.eq
 $(1)-check-floorplan: $(BUILD)/$(1)/place_dp.odb
@@ -105,6 +110,13 @@ $(1)-check-floorplan: $(BUILD)/$(1)/place_dp.odb
 	  $$(addprefix --lef ,$(FLOW_LEFS)) $$($(1)_CHECK_ARGS)
 endef
 $(foreach design,$(FLOW_DESIGNS),$(eval $(call flow_design,$(design))))
+
+# picture of the placed partition, drawn from its DEF
+.PHONY: chp_port-image
+chp_port-image: $(BUILD)/chp_port/place_dp.odb
+	@mkdir -p doc/images
+	IMAGE_DEF=$(BUILD)/chp_port/place_dp.def IMAGE_FILE=doc/images/chp_port_placement.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/lib/image.tcl > $(BUILD)/chp_port/logs/image.log 2>&1
 
 # ci
 .PHONY: ci-flow ci-eqcheck ci-floorplan check-floorplan-cases
