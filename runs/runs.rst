@@ -1,0 +1,14 @@
+Runs
+====
+
+Each row is one run of the partition flow at the slow corner, 1.176 ns, eight threads. Slack is setup slack
+with ideal clocks until a clock tree is built. Hold is not judged before the tree. Area is standard-cell area
+without taps and register files.
+
+===== ============ ========== ========= ========= ========= ========= ========== ===================================
+Run   RTL          Stage      WNS ps    TNS ps    Hold ps   Overflow  DRC        Area um2
+===== ============ ========== ========= ========= ========= ========= ========== ===================================
+001   d183c0f      synthesis  -46 (est) n/a       n/a       n/a       n/a        3,360.6 (:doc:`001_port_outline`)
+002   d183c0f      place_dp   +101.3    0         n/a       0.099     not routed 4,007.4 (:doc:`002_port_placement`)
+003   984cc4b      place_dp   +114.0    0         n/a       0.100     not routed 4,036.5
+===== ============ ========== ========= ========= ========= ========= ========== ===================================
