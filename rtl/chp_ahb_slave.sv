@@ -63,11 +63,12 @@ module chp_ahb_slave (
     end
   end
 
-  // bus state and response
+  // Bus state and response. hreadyout is held low in reset and in the first
+  // cycle after it, so that a transfer offered then waits instead of being lost.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bus_state <= BUS_IDLE;
-      hreadyout <= 1'b1;
+      hreadyout <= 1'b0;
       hresp <= 1'b0;
       hrdata <= '0;
       hs_req <= 1'b0;
@@ -75,6 +76,7 @@ module chp_ahb_slave (
     end else begin
       case (bus_state)
         BUS_IDLE: begin
+          hreadyout <= 1'b1;
           hresp <= 1'b0;
           if (accept) begin
             size_error <= hsize != 3'd2;
