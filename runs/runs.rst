@@ -8,7 +8,7 @@ without taps and register files.
 ===== ============ ========== ========= ========= ========= ========= ========== ===================================
 Run   RTL          Stage      WNS ps    TNS ps    Hold ps   Overflow  DRC        Area um2
 ===== ============ ========== ========= ========= ========= ========= ========== ===================================
-001   d183c0f      synthesis  -46 (est) n/a       n/a       n/a       n/a        3,360.6 (:doc:`001_port_outline`)
-002   d183c0f      place_dp   +101.3    0         n/a       0.099     not routed 4,007.4 (:doc:`002_port_placement`)
+001   d183c0f      synthesis  -46 (est) n/a       n/a       n/a       n/a        3,360.6 (001_port_outline.rst)
+002   d183c0f      place_dp   +101.3    0         n/a       0.099     not routed 4,007.4 (002_port_placement.rst)
 003   984cc4b      place_dp   +114.0    0         n/a       0.100     not routed 4,036.5
 ===== ============ ========== ========= ========= ========= ========= ========== ===================================

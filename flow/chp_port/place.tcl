@@ -29,6 +29,7 @@ if {$stage eq "place_dp"} {
   check_placement -verbose
 
   estimate_parasitics -placement
+  report_ir_drop place_dp $supply_voltage $input_activity
   report_stage place_dp
   save_stage place_dp
 }

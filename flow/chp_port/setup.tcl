@@ -56,6 +56,9 @@ set strap_spacing 0.072
 set strap_pitch 5.4
 # no strap may straddle a register file edge, where it gets no via to the M4 stripes
 set strap_offset 1.0
+# drop estimate before the workload's activity: slow-corner supply, inputs toggling every tenth cycle
+set supply_voltage 0.63
+set input_activity 0.1
 
 # scan
 set scan_chains 4

@@ -97,3 +97,20 @@ proc pin_region {edge begin end patterns} {
   set names [lmap port [get_ports $patterns] { get_full_name $port }]
   set_io_pin_constraint -pin_names $names -region $edge:$begin-$end
 }
+
+# static drop from the block's supply pins, with every input toggling at the given rate; an estimate
+# until the workload's activity is read
+proc report_ir_drop {stage supply activity} {
+  global build
+  set_power_activity -input -activity $activity
+  set_pdnsim_net_voltage -net VDD -voltage $supply
+  set_pdnsim_net_voltage -net VSS -voltage 0.0
+  with_output_to_variable text {
+    report_power
+    analyze_power_grid -net VDD
+    analyze_power_grid -net VSS
+  }
+  set out [open $build/reports/$stage.ir.rpt w]
+  puts $out $text
+  close $out
+}
