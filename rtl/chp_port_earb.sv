@@ -82,18 +82,22 @@ module chp_port_earb
     end
   end
 
-  // the pick is registered and dropped for a cycle after every start, since the start changes the state it came from
+  // the pick is registered, and dropped for two cycles after every start: the start changes the lists,
+  // and the ready flags show the change a cycle later
   logic pick_valid;
+  logic start_before;
 
   assign half_start = pick_valid & engine_free & half_credit;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pick_valid <= 1'b0;
+      start_before <= 1'b0;
       half_source <= '0;
       half_second <= 1'b0;
     end else begin
-      pick_valid <= pick_any & ~half_start;
+      pick_valid <= pick_any & ~half_start & ~start_before;
+      start_before <= half_start;
       half_source <= pick_source;
       half_second <= pick_second;
     end

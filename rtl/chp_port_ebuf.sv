@@ -208,8 +208,19 @@ module chp_port_ebuf
       appended[s] = critical_end & (write_source == PORT_W'(s));
       critical_sent[s] = half_start & ~half_second & (half_source == PORT_W'(s));
       second_sent[s] = half_start & half_second & (half_source == PORT_W'(s));
-      critical_ready[s] = (critical_count[s] != '0);
-      second_ready[s] = (line_count[s] != critical_count[s]) & second_written[list_head[s]];
+    end
+  end
+
+  // the flags are registered, so they lag the lists by a cycle; the arbiter allows for it
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      critical_ready <= '0;
+      second_ready <= '0;
+    end else begin
+      for (int s = 0; s < NUM_PORTS; s++) begin
+        critical_ready[s] <= (critical_count[s] != '0);
+        second_ready[s] <= (line_count[s] != critical_count[s]) & second_written[list_head[s]];
+      end
     end
   end
 

@@ -59,15 +59,30 @@ module chp_port_tx
   assign response_take = response_valid & (response_credits != '0);
   assign half_credit = (data_credits >= DATA_CREDIT_W'(4));
 
+  // both sums are formed before the take is known, so the take only selects
+  logic [MESSAGE_CREDIT_W-1:0] request_credits_kept;
+  logic [MESSAGE_CREDIT_W-1:0] request_credits_spent;
+  logic [MESSAGE_CREDIT_W-1:0] response_credits_kept;
+  logic [MESSAGE_CREDIT_W-1:0] response_credits_spent;
+  logic [DATA_CREDIT_W-1:0]    data_credits_kept;
+  logic [DATA_CREDIT_W-1:0]    data_credits_spent;
+
+  assign request_credits_kept = request_credits + MESSAGE_CREDIT_W'(request_credit_in & link_enable);
+  assign request_credits_spent = request_credits_kept - 1'b1;
+  assign response_credits_kept = response_credits + MESSAGE_CREDIT_W'(response_credit_in & link_enable);
+  assign response_credits_spent = response_credits_kept - 1'b1;
+  assign data_credits_kept = data_credits + DATA_CREDIT_W'(data_credit_in & link_enable);
+  assign data_credits_spent = data_credits_kept - DATA_CREDIT_W'(4);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       request_credits <= '0;
       response_credits <= '0;
       data_credits <= '0;
     end else begin
-      request_credits <= request_credits + MESSAGE_CREDIT_W'(request_credit_in & link_enable) - MESSAGE_CREDIT_W'(request_take);
-      response_credits <= response_credits + MESSAGE_CREDIT_W'(response_credit_in & link_enable) - MESSAGE_CREDIT_W'(response_take);
-      data_credits <= data_credits + DATA_CREDIT_W'(data_credit_in & link_enable) - (half_start ? DATA_CREDIT_W'(4) : '0);
+      request_credits <= request_take ? request_credits_spent : request_credits_kept;
+      response_credits <= response_take ? response_credits_spent : response_credits_kept;
+      data_credits <= half_start ? data_credits_spent : data_credits_kept;
     end
   end
 

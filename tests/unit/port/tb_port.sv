@@ -161,6 +161,19 @@ module tb_port;
     if (sts_req_rx) requests_received++;
   end
 
+  // no output is unknown once the port is out of reset (meaningful in a four-state simulator)
+  always @(negedge clk) begin
+    if (core_rst_n && lnk_ready && $isunknown({lnk_rx_req_credit, lnk_rx_rsp_credit, lnk_rx_dat_credit, lnk_tx_req_valid, lnk_tx_req_data,
+                                                lnk_tx_rsp_valid, lnk_tx_rsp_data, lnk_tx_dat_valid, lnk_tx_dat_data, lnk_tx_dat_ctl,
+                                                req_valid, req_opcode, req_tag, req_addr, req_slot, wake_valid, wake_txn, wake_opcode,
+                                                wake_tag, wake_addr, wake_next_valid, wake_next_port, wake_next_slot, srsp_valid, srsp_txn,
+                                                srsp_state, srsp_data, done_valid, done_txn, xin_req, xin_valid, xin_data, xin_perr, xin_ctl,
+                                                xout_credit, sts_err_parity, sts_err_opcode, sts_err_idle, sts_err_txn, sts_line_rx,
+                                                sts_req_rx, scan_out})) begin
+      check(0, "unknown output");
+    end
+  end
+
   // per-beat side information kept beside the data records
   logic [CTL_W-1:0] xin_ctls[$];
   logic             xin_perrs[$];
@@ -445,7 +458,7 @@ module tb_port;
     // one request: offered one cycle after the input register
     start = cycle;
     send_request(4'h1, 8'h11, 40'h00_0000_1000);
-    tick(3);
+    tick(5);
     check(offers.size() == 1, $sformatf("offers %0d", offers.size()));
     if (offers.size() > 0) begin
       check(offers[0].cycle - (start + 1) == 1, $sformatf("request latency %0d", offers[0].cycle - (start + 1)));
@@ -465,7 +478,7 @@ module tb_port;
     for (int i = 0; i < 4; i++) begin
       return_offer_credit();
     end
-    tick(4);
+    tick(6);
     check(offers.size() == 8, $sformatf("offers %0d after credits", offers.size()));
     check(rx_req_credits == RX_REQ_CAPACITY + 8, $sformatf("request credits %0d", rx_req_credits));
     for (int i = 1; i < offers.size() && i < 8; i++) begin
@@ -638,27 +651,31 @@ module tb_port;
     end
 
     // numbers in range are good once their FWD has left
-    tx_req_owed = 3;
-    send_forward(0, 6'd23, 2'd1, 3'd1, 8'h23, 40'h23);
-    send_forward(0, 6'd24, 2'd1, 3'd1, 8'h24, 40'h24);
-    send_forward(0, 6'd31, 2'd1, 3'd1, 8'h31, 40'h31);
-    tick(5);
+    count = 0;
+    for (int i = 0; i < 7; i++) begin
+      if (idle_numbers[i] < TABLE_DEPTH) begin
+        tx_req_owed++;
+        send_forward(0, 6'(idle_numbers[i]), 2'd1, 3'd1, 8'(idle_numbers[i]), 40'(idle_numbers[i]));
+        count++;
+      end
+    end
+    tick(8);
     for (int i = 0; i < 7; i++) send_response(6'(idle_numbers[i]), 3'd2, 1'b0);
     tick(3);
-    check(snoops.size() == 4, $sformatf("snoop responses %0d for 23, 24, 31", snoops.size()));
-    check(idles.size() == 14, $sformatf("idle responses %0d for 32, 47, 48, 63", idles.size()));
+    check(snoops.size() == 1 + count, $sformatf("snoop responses %0d for the %0d numbers in range", snoops.size(), count));
+    check(idles.size() == 17 - count, $sformatf("idle responses %0d for the %0d numbers out of range", idles.size(), 7 - count));
 
     // response before its FWD has left is idle
     send_forward(0, 6'd20, 2'd1, 3'd1, 8'h20, 40'h20);
     tick(2);
     send_response(6'd20, 3'd1, 1'b0);
     tick(3);
-    check(idles.size() == 15 && idles[14].data == 20, "response ahead of its FWD");
+    check(idles.size() == 18 - count && idles[idles.size() - 1].data == 20, "response ahead of its FWD");
     tx_req_owed = 1;
     tick(4);
     send_response(6'd20, 3'd1, 1'b0);
     tick(3);
-    check(snoops.size() == 5, "response after its FWD");
+    check(snoops.size() == 2 + count, "response after its FWD");
 
     // merged response after the FACK, then done
     tx_rsp_owed = 10;
