@@ -6,7 +6,7 @@ import sys
 from collections import defaultdict
 
 ORIENT_FLIPS_X = {"N": False, "FS": False, "S": True, "FN": True}
-BUFFER = re.compile(r"^(BUF|INV|HB)")
+BUFFER = re.compile(r"^(BUF|INV|HB|CKINV)")
 
 
 def read_lef_sizes(paths):
