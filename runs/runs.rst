@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the partition flow at the slow corner, 1.176 ns, eight threads. Slack is setup slack
+Each row is one run of the partition flow at the slow corner, 1.176 ns, eight threads. Runs 001 and 002
+read the RTL of the working tree just after the commit named. Run 003 is a clean export of the commit. Slack is setup slack
 with ideal clocks until a clock tree is built. Hold is not judged before the tree. Area is standard-cell area
 without taps and register files.
 
@@ -10,5 +11,5 @@ Run   RTL          Stage      WNS ps    TNS ps    Hold ps   Overflow  DRC       
 ===== ============ ========== ========= ========= ========= ========= ========== ===================================
 001   d183c0f      synthesis  -46 (est) n/a       n/a       n/a       n/a        3,360.6 (001_port_outline.rst)
 002   d183c0f      place_dp   +101.3    0         n/a       0.099     not routed 4,007.4 (002_port_placement.rst)
-003   984cc4b      place_dp   +114.0    0         n/a       0.100     not routed 4,036.5
+003   ff3e72a      place_dp   +140.9    0         n/a       0.100     not routed 4,039.0
 ===== ============ ========== ========= ========= ========= ========= ========== ===================================
