@@ -27,8 +27,6 @@ chp_port_CHECK_ARGS = --utilization 54 --tolerance 4 --chains 4
 FLOW_DESIGNS += chp_port
 
 export THREADS PLATFORM_DIR FLOW_LEFS
-# the flow leaves scan_en and test_mode free, so that shift paths are repaired too
-export SCAN_FREE = 1
 
 # a stage key changes only with the content of what the stage reads, and a stage runs again only when its key changes
 define write_key
@@ -43,8 +41,9 @@ define run_logged
 	@$(1) > $(BUILD)/$*/logs/$(2).log 2>&1 || { tail -40 $(BUILD)/$*/logs/$(2).log; exit 1; }
 endef
 
-stage_env = DESIGN=$* BUILD_DIR=$(BUILD)/$* FLOW_SDC=$($*_SDC) FLOW_LIBS="$(CELL_LIBS) $(MACRO_LIBS)"
-synth_env = DESIGN=$* SYNTH_OUT=$(BUILD)/$*/synth SYNTH_NETLIST=$(BUILD)/$*/synth.v SYNTH_SDC=$($*_SDC) \
+# the flow leaves scan_en and test_mode free, so that shift paths are repaired too; sign-off runs hold them
+stage_env = SCAN_FREE=1 DESIGN=$* BUILD_DIR=$(BUILD)/$* FLOW_SDC=$($*_SDC) FLOW_LIBS="$(CELL_LIBS) $(MACRO_LIBS)"
+synth_env = SCAN_FREE=1 DESIGN=$* SYNTH_OUT=$(BUILD)/$*/synth SYNTH_NETLIST=$(BUILD)/$*/synth.v SYNTH_SDC=$($*_SDC) \
   SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
   SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SOURCES="$($*_SOURCES)"
 flow_lib = flow/lib/flow.tcl flow/lib/scan.tcl
