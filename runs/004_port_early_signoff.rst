@@ -1,4 +1,20 @@
 Run 004: early sign-off of the placed partition
+================================================
+
+The sign-off command's early run read the placed DEF of run 003 in both modes, with ideal clocks and no
+parasitics::
+
+    PASS  placement    2 of 2 items passed
+            note: only taps were judged, by the rows and by the 19982 of 19982 cells that lie on one
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    FAIL  sdc          12 of 20 items passed
+
+Every cell lies within the tap distance, no endpoint is unconstrained in either mode, and each exception
+(the case analysis of the two test inputs and the falling-edge budget of ``scan_out``) matches paths. The
+``sdc`` item fails only because the partition's sign-off configuration gives no port entries yet, so the
+budgets, drivers and loads that the SDC sets have nothing to be held to:
+
 ====================== ============= =========== ================= ====
 Ports                  Func delay    Shift delay Driver            Load
 ====================== ============= =========== ================= ====
