@@ -22,6 +22,8 @@ chp_port_CLOCKS = core_clk
 # equivalence holds scan_en low and leaves out the scan outputs, which the source ties low
 chp_port_EQ_CONSTANTS = scan_en:0
 chp_port_EQ_REMOVE_PORTS = scan_out
+# the outline holds the scan netlist and taps at 54.2%; placement repair and the scan enable tree added
+# 1.5 points, and hold buffers after the tree are expected to add as much again, so 4 points either way
 chp_port_CHECK_ARGS = --utilization 54 --tolerance 4 --chains 4
 
 FLOW_DESIGNS += chp_port

@@ -207,9 +207,9 @@ def main():
     avoid = [p.replace("*", ".*") for p in settings.get("scan_avoid_last", [])]
 
     def next_stage(net):
-        found, seen, todo = [], set(), [net]
-        while todo:
-            current = todo.pop()
+        found, seen, pending = [], set(), [net]
+        while pending:
+            current = pending.pop()
             if current in seen:
                 continue
             seen.add(current)
@@ -218,7 +218,7 @@ def main():
                 if inst == "PIN":
                     found.append(("PIN", pin))
                 elif BUFFER.match(master) and pin == "A" and "Y" in inst_nets[inst]:
-                    todo.append(inst_nets[inst]["Y"])
+                    pending.append(inst_nets[inst]["Y"])
                 elif pin == "SI" or (master.startswith(("DLL", "DHL")) and pin == "D"):
                     found.append((inst, pin))
         return found
