@@ -40,6 +40,7 @@ module chp_ahb_slave (
   localparam logic [1:0] SETTLE_CYCLES = 2'd3;
 
   bus_state_t  bus_state;
+  logic        ready_out;
   logic        ack_sync;
   logic [1:0]  settle_count;
   logic        size_error;
@@ -63,12 +64,11 @@ module chp_ahb_slave (
     end
   end
 
-  // Bus state and response. hreadyout is held low in reset and in the first
-  // cycle after it, so that a transfer offered then waits instead of being lost.
+  // bus state and response
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bus_state <= BUS_IDLE;
-      hreadyout <= 1'b0;
+      ready_out <= 1'b1;
       hresp <= 1'b0;
       hrdata <= '0;
       hs_req <= 1'b0;
@@ -76,11 +76,10 @@ module chp_ahb_slave (
     end else begin
       case (bus_state)
         BUS_IDLE: begin
-          hreadyout <= 1'b1;
           hresp <= 1'b0;
           if (accept) begin
             size_error <= hsize != 3'd2;
-            hreadyout <= 1'b0;
+            ready_out <= 1'b0;
             bus_state <= BUS_WAIT;
           end
         end
@@ -105,18 +104,23 @@ module chp_ahb_slave (
               bus_state <= BUS_ERROR;
             end else begin
               hrdata <= hs_rdata;
-              hreadyout <= 1'b1;
+              ready_out <= 1'b1;
               bus_state <= BUS_IDLE;
             end
           end
         end
         default: begin
-          hreadyout <= 1'b1;
+          ready_out <= 1'b1;
           bus_state <= BUS_IDLE;
         end
       endcase
     end
   end
+
+  // hreadyout is low while this side is in reset, so that a transfer offered
+  // then waits and is taken on the first edge after the reset instead of being
+  // lost. Both inputs of the gate are flops.
+  assign hreadyout = ready_out && rst_n;
 
   // Address and write data have no reset. The core side may be capturing
   // them when this domain is reset, so they must not change then.

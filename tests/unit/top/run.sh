@@ -1,5 +1,5 @@
 #!/bin/sh
-# unit testbenches of the crossbar and the register path
+# unit testbenches of the crossbar, the register path and the whole plane
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build}/top
 status=0
@@ -11,7 +11,7 @@ run_case() {
   log="$build/$name.$(echo "$*" | tr ' +=' '_..').log"
   "$build/$name/Vtb_$name" "$@" > "$log" 2>&1
   if grep -q "^PASS" "$log"; then
-    echo "PASS tb_$name $* $(grep -h "line_cycles\|^grant register" "$log" | tr '\n' ' ')"
+    echo "PASS tb_$name $* $(grep -h "line_cycles\|^grant register\|^first line" "$log" | tr '\n' ' ')"
   else
     echo "FAIL tb_$name $*"
     grep -v "^- " "$log" | tail -20
@@ -47,6 +47,18 @@ fi
 if build_tb regs "$root/rtl/chp_sync2.sv" "$root/rtl/chp_reset_sync.sv" \
     "$root/rtl/chp_ahb_slave.sv" "$root/rtl/chp_csr.sv"; then
   run_case regs
+fi
+
+# whole plane: reset, registers and a line from every port to the next
+plane_files=""
+for file in clock_gate sync2 reset_sync sram_128x64 sram_64x64 port_rx port_reqq port_pend \
+    port_sb port_ibuf port_ebuf port_earb port_tx port req_arb serializer bcast merge xbar_sched \
+    xbar ahb_slave csr plane; do
+  plane_files="$plane_files $root/rtl/chp_$file.sv"
+done
+if build_tb plane $plane_files "$root/macros/fakeregfile_128x64.v" "$root/macros/fakeregfile_64x64.v" \
+    "$root/macros/ICGx1_ASAP7_75t_R.v"; then
+  run_case plane
 fi
 
 exit $status

@@ -637,12 +637,16 @@ module tb_regs;
   // AHB reset pulses at every phase: the core keeps its registers, the
   // interrupted write lands whole or not at all, and a transfer offered in
   // the first cycle after the reset pin rises completes OKAY. The pulses last
-  // at least three ahb_clk cycles, so that the register port has lowered
+  // at least two ahb_clk cycles, so that the register port has lowered
   // hreadyout before the master starts again.
   task automatic test_ahb_resets();
     result_t result;
     logic [31:0] limit_value;
+    longint rise_time;
+    int taken_edge;
+    int latest_edge;
     $display("-- ahb reset pulses");
+    latest_edge = 0;
     write_reg(REG_WEIGHTS, 32'h2468_ACE0);
     for (int offset = 0; offset < 30000; offset += 610) begin
       write_reg(REG_LIMIT, 32'h3);
@@ -655,15 +659,25 @@ module tb_regs;
       master_enable = 1'b0;
       abandon();
       case ((offset / 610) % 3)
-        0: #12500;
+        0: #8300;
         1: #17000;
         default: #30000;
       endcase
       ahb_rst_n = 1'b1;
+      rise_time = $time;
       @(negedge ahb_clk);
       results.delete();
       master_enable = 1'b1;
-      check_reg(REG_WEIGHTS, 32'h2468_ACE0);
+      queue.push_back(make(1'b0, REG_WEIGHTS));
+      wait_results(1);
+      result = results.pop_front();
+      if (result.error || result.rdata !== 32'h2468_ACE0) begin
+        fail($sformatf("offset %0d: WEIGHTS %h error %0d after the ahb reset", offset, result.rdata, result.error));
+      end
+      taken_edge = int'((result.start_time - rise_time + AHB_PERIOD - 1) / AHB_PERIOD);
+      if (taken_edge > latest_edge) begin
+        latest_edge = taken_edge;
+      end
       results.delete();
       queue.push_back(make(1'b0, REG_LIMIT));
       wait_results(1);
@@ -672,6 +686,10 @@ module tb_regs;
       if (result.error || (limit_value !== 32'h3 && limit_value !== 32'hC)) begin
         fail($sformatf("offset %0d: LIMIT %h after the interrupted write", offset, limit_value));
       end
+    end
+    $display("first transfer after ahb_rst_n rises taken on edge %0d or earlier", latest_edge);
+    if (latest_edge > 5) begin
+      fail("first transfer after the ahb reset taken after the fifth edge");
     end
     check_reg(REG_ID, ID_VALUE);
     write_reg(REG_LIMIT, 32'h4);
