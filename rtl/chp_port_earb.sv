@@ -82,8 +82,8 @@ module chp_port_earb
     end
   end
 
-  // the pick is registered, and dropped for two cycles after every start: the start changes the lists,
-  // and the ready flags show the change a cycle later
+  // the pick is registered and dropped for two cycles after every start, because a start changes the
+  // lists and the ready flags show the change a cycle later
   logic pick_valid;
   logic start_before;
 

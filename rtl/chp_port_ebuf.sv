@@ -102,7 +102,7 @@ module chp_port_ebuf
     end
   end
 
-  // free slots; the scheduler's egress credits guarantee one at every line start
+  // the scheduler's egress credits leave a free slot at every line start
   logic [LINES-1:0]  free;
   logic [LINES-1:0]  free_next;
   logic [LINES-1:0]  second_written;
@@ -186,8 +186,8 @@ module chp_port_ebuf
     assign beat_flags[i] = flags_stored;
   end
 
-  // per-source line lists: head is the oldest line whose second half is still here, critical the
-  // oldest line whose critical half is still here
+  // per-source line lists, with the head at the oldest line whose second half is still here and the
+  // critical pointer at the oldest line whose critical half is still here
   logic [LINE_W-1:0]  list_head [NUM_PORTS];
   logic [LINE_W-1:0]  list_critical [NUM_PORTS];
   logic [LINE_W-1:0]  list_tail [NUM_PORTS];
@@ -211,7 +211,7 @@ module chp_port_ebuf
     end
   end
 
-  // the flags are registered, so they lag the lists by a cycle; the arbiter allows for it
+  // the ready flags lag the lists by a cycle, which the arbiter allows for
   always_ff @(posedge clk) begin
     if (reset) begin
       critical_ready <= '0;

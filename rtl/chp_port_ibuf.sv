@@ -82,7 +82,7 @@ module chp_port_ibuf
     end
   end
 
-  // free slots; the link data credits guarantee one at every line start
+  // the link data credits leave a free slot at every line start
   logic [LINES-1:0]  free;
   logic [LINES-1:0]  free_next;
   logic              release_line;
@@ -240,8 +240,8 @@ module chp_port_ibuf
     end
   end
 
-  // read side: the grant register, the read address, the macro output and the crossbar register
-  // make XIN_LATENCY = 3
+  // the grant register, the read address, the macro output and the crossbar register make up
+  // XIN_LATENCY = 3
   logic              read_active;
   logic [LINE_W-1:0] read_slot;
   logic [2:0]        read_beat;

@@ -48,7 +48,7 @@ module chp_port_rx
   logic [DAT_W-1:0]  data_in;
   logic [CTL_W-1:0]  ctl_in;
 
-  // the pins feed these flops directly, so they carry no reset; link_enable qualifies them instead
+  // the pins feed these flops directly, so they have no reset and link_enable qualifies them instead
   always_ff @(posedge clk) begin
     request_valid_in <= lnk_rx_req_valid;
     request_data_in <= lnk_rx_req_data;

@@ -143,7 +143,7 @@ module chp_port_sb
     assign message[i] = message_stored;
   end
 
-  // request queue: a head register in front of a ring of transaction numbers
+  // request queue, a head register in front of a ring of transaction numbers
   logic [INDEX_W-1:0] order [DEPTH];
   logic [INDEX_W-1:0] order_write;
   logic [INDEX_W-1:0] order_read;
@@ -372,7 +372,7 @@ module chp_port_sb
     assign error_entry[i] = error_stored;
   end
 
-  // response channel: merged and error responses take turns
+  // merged and error responses take turns
   logic prefer_error;
   logic choose_error;
 

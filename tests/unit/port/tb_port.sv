@@ -448,6 +448,43 @@ module tb_port;
     check(offers.size() == 0 && snoops.size() == 0 && idles.size() == 0, "activity from inputs seen during reset");
   endtask
 
+  // reset in mid-traffic: every queue and buffer empties, and the full capacity is granted again
+  task automatic test_reset_traffic();
+    line_t fresh;
+    $display("test reset in traffic");
+    for (int i = 0; i < 3; i++) begin
+      lines_to_send.push_back('{dest: 3'(i), kind: 1'b0, tag: 8'(i), cancel: 1'b0, base: {32'(i), 32'h0BAD_0000}, bad_beat: -1});
+      egress_to_send.push_back('{dest: 3'(i), kind: 1'b1, tag: 8'(i), cancel: 1'b0, base: {32'(i), 32'h0BAD_1111}, bad_beat: -1});
+    end
+    for (int i = 0; i < 6; i++) send_request(4'h2, 8'(i), 40'(i));
+    send_forward(0, 6'd4, 2'd1, 3'd3, 8'h44, 40'h44);
+    tick(7);
+    lines_to_send.delete();
+    egress_to_send.delete();
+    do_reset();
+    check(rx_req_credits == RX_REQ_CAPACITY && rx_rsp_credits == RX_RSP_CAPACITY && rx_dat_credits == RX_DAT_CAPACITY,
+          $sformatf("credits after reset %0d %0d %0d", rx_req_credits, rx_rsp_credits, rx_dat_credits));
+    check(egress_credits == EGRESS_LINES, $sformatf("egress credits after reset %0d", egress_credits));
+    check(xin_req == '0, "ingress line left after reset");
+    check(offers.size() == 0, "offer after reset");
+    tx_dat_owed = 64;
+    tx_req_owed = 4;
+    tick(80);
+    check(tx_beats.size() == 0 && tx_requests.size() == 0, "egress or forward left after reset");
+
+    // the port works normally afterwards
+    fresh = '{dest: 3'd6, kind: 1'b1, tag: 8'h5E, cancel: 1'b0, base: 64'h0F0F_F0F0_1234_5678, bad_beat: -1};
+    lines_to_send.push_back(fresh);
+    send_request(4'h3, 8'h3E, 40'h3E00);
+    tick(20);
+    check(xin_req == 8'b0100_0000, $sformatf("xin_req %b", xin_req));
+    check(offers.size() == 1 && offers[0].data[55:50] == 6'd0, "first offer after reset takes slot 0");
+    grant(3'd6);
+    tick(14);
+    check(xin_beats.size() == 8, "line after reset");
+    expect_xin_line(0, fresh);
+  endtask
+
   // request queue, slots, offer credits, error responses
   task automatic test_requests();
     int start;
@@ -895,6 +932,28 @@ module tb_port;
     check(egress_credits == EGRESS_LINES + 6, $sformatf("egress credits %0d", egress_credits));
   endtask
 
+  // egress order from a fixed load: lines wait without data credits, then go one half at a time
+  task automatic egress_order(input logic [31:0] weights, input logic [3:0] limit, input int sources [$], input string expected);
+    string seen;
+    int first;
+    do_reset();
+    cfg_weight = weights;
+    cfg_limit = limit;
+    first = tx_beats.size();
+    foreach (sources[i]) begin
+      egress_to_send.push_back('{dest: 3'(sources[i]), kind: 1'b0, tag: 8'(i), cancel: 1'b0, base: {32'(i), 32'h1234_0000}, bad_beat: -1});
+    end
+    tick(8 * sources.size() + 12);
+    tx_dat_owed = 8 * sources.size();
+    tick(8 * sources.size() + 40);
+    seen = "";
+    for (int h = first; h + 3 < tx_beats.size(); h += 4) begin
+      seen = {seen, $sformatf("%s%0d ", tx_ctls[h][12] ? "S" : "C", tx_ctls[h][2:0])};
+    end
+    $display("  order with weights %h, limit %0d: %s", weights, limit, seen);
+    check(seen == expected, $sformatf("order %s, expected %s", seen, expected));
+  endtask
+
   // egress at full rate, with weights, from several sources
   task automatic test_egress_rate();
     int lines = 48;
@@ -939,10 +998,15 @@ module tb_port;
 
   initial begin
     string which;
+    int weighted_sources [$] = '{1, 1, 1, 2, 2};
     clear_inputs();
     if (!$value$plusargs("test=%s", which)) which = "all";
     do_reset();
-    if (which == "all" || which == "reset") test_reset();
+    if (which == "all" || which == "reset") begin
+      test_reset();
+      do_reset();
+      test_reset_traffic();
+    end
     if (which == "all" || which == "requests") begin
       do_reset();
       test_requests();
@@ -964,6 +1028,8 @@ module tb_port;
       do_reset();
       test_egress();
       test_egress_rate();
+      egress_order(32'h0000_0030, 4'd15, weighted_sources, "C1 C1 C1 C2 C2 S1 S2 S1 S2 S1 ");
+      egress_order(32'h0000_0030, 4'd0, weighted_sources, "C1 C1 S1 C1 S1 C2 S1 C2 S2 S2 ");
     end
     if (errors == 0) begin
       $display("PASS tb_port %s", which);
