@@ -95,8 +95,9 @@ module chp_xbar_sched
     grant_source = dest_choice[grant_dest];
   end
 
-  // a source and a destination stay busy for one line, which also covers
-  // the round trip of the source's request bit
+  // A source and a destination stay busy for one line. The window also hides
+  // the granted source's stale request bit, so the source must update it
+  // within five edges of capturing the grant.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       source_wait <= '0;
