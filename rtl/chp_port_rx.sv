@@ -74,21 +74,18 @@ module chp_port_rx
     end
   end
 
+  // the input registers feed the buffer macros directly
   assign data_accept = data_valid_in & link_enable;
+  assign beat_valid = data_accept;
+  assign beat_data = data_in[BEAT_W-1:0];
+  assign beat_ctl = ctl_in;
+  assign beat_perr = data_accept & (|parity_fail);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      beat_valid <= 1'b0;
-      beat_data <= '0;
-      beat_ctl <= '0;
-      beat_perr <= 1'b0;
       sts_err_parity <= 1'b0;
     end else begin
-      beat_valid <= data_accept;
-      beat_data <= data_in[BEAT_W-1:0];
-      beat_ctl <= ctl_in;
-      beat_perr <= data_accept & (|parity_fail);
-      sts_err_parity <= data_accept & (|parity_fail);
+      sts_err_parity <= beat_perr;
     end
   end
 
