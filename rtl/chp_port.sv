@@ -171,7 +171,6 @@ module chp_port
     .lnk_rx_dat_ctl   (lnk_rx_dat_ctl),
     .lnk_rx_dat_credit(lnk_rx_dat_credit),
     .request_release  (request_release),
-    .error_release    (error_release),
     .line_release     (line_release),
     .request_valid    (rx_request_valid),
     .request_data     (rx_request_data),
@@ -185,9 +184,9 @@ module chp_port
   );
 
   // request queue and pended-request store
-  logic              alloc_valid;
-  logic [SLOT_W-1:0] alloc_slot;
   logic              reserve;
+  logic [SLOT_W-1:0] alloc_slot;
+  logic [SLOT_W:0]   free_count;
   logic              error_push;
   logic [TAG_W-1:0]  error_tag;
   logic              store_valid;
@@ -195,6 +194,10 @@ module chp_port
   logic [OPC_W-1:0]  store_opcode;
   logic [TAG_W-1:0]  store_tag;
   logic [ADDR_W-1:0] store_addr;
+  logic              read_request;
+  logic [SLOT_W-1:0] read_slot;
+  logic              read_grant;
+  logic [OPC_W+TAG_W+ADDR_W-1:0] read_data;
 
   chp_port_reqq u_reqq (
     .clk            (core_clk),
@@ -202,15 +205,20 @@ module chp_port
     .test_mode      (test_mode),
     .request_valid  (rx_request_valid),
     .request_data   (rx_request_data),
-    .alloc_valid    (alloc_valid),
     .alloc_slot     (alloc_slot),
+    .free_count     (free_count),
     .reserve        (reserve),
     .store_valid    (store_valid),
     .store_slot     (store_slot),
     .store_opcode   (store_opcode),
     .store_tag      (store_tag),
     .store_addr     (store_addr),
+    .read_request   (read_request),
+    .read_slot      (read_slot),
+    .read_grant     (read_grant),
+    .read_data      (read_data),
     .request_release(request_release),
+    .error_release  (error_release),
     .error_push     (error_push),
     .error_tag      (error_tag),
     .req_valid      (req_valid),
@@ -227,9 +235,13 @@ module chp_port
     .clk            (core_clk),
     .reset          (reset),
     .test_mode      (test_mode),
-    .alloc_valid    (alloc_valid),
     .alloc_slot     (alloc_slot),
+    .free_count     (free_count),
     .reserve        (reserve),
+    .read_request   (read_request),
+    .read_slot      (read_slot),
+    .read_grant     (read_grant),
+    .read_data      (read_data),
     .store_valid    (store_valid),
     .store_slot     (store_slot),
     .store_opcode   (store_opcode),

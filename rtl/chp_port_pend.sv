@@ -6,11 +6,15 @@ module chp_port_pend
   input  logic              test_mode,
 
   // slot reservation
-  output logic              alloc_valid,
   output logic [SLOT_W-1:0] alloc_slot,
+  output logic [SLOT_W:0]   free_count,
   input  logic              reserve,
 
-  // store write, beside the offer register
+  // store write and offer reads
+  input  logic              read_request,
+  input  logic [SLOT_W-1:0] read_slot,
+  output logic              read_grant,
+  output logic [OPC_W+TAG_W+ADDR_W-1:0] read_data,
   input  logic              store_valid,
   input  logic [SLOT_W-1:0] store_slot,
   input  logic [OPC_W-1:0]  store_opcode,
@@ -77,7 +81,7 @@ module chp_port_pend
   assign wake_accept = wake_valid_in & ~reset;
 
   // lowest set bit, searched in groups of eight to keep the depth down
-  function automatic logic [SLOT_W:0] first_set(input logic [SLOTS-1:0] vector);
+  function automatic logic [SLOT_W-1:0] first_set(input logic [SLOTS-1:0] vector);
     logic [7:0] group_any;
     logic [2:0] group_low [8];
     logic [2:0] group;
@@ -96,7 +100,7 @@ module chp_port_pend
         group = 3'(g);
       end
     end
-    return {|group_any, group, group_low[group]};
+    return {group, group_low[group]};
   endfunction
 
   // free slots
@@ -104,12 +108,14 @@ module chp_port_pend
   logic [SLOTS-1:0] released;
   logic [SLOTS-1:0] free_before_reserve;
   logic [SLOTS-1:0] alloc_onehot;
-  logic [SLOT_W:0]  first_free;
-  logic [SLOT_W:0]  second_free;
+  logic [SLOT_W-1:0] first_free;
+  logic [SLOT_W-1:0] second_free;
+  logic              req_release;
+  logic [1:0]        released_count;
 
   always_comb begin
     released = '0;
-    if (req_accept & ~req_pend_in) begin
+    if (req_release) begin
       released[req_slot_in] = 1'b1;
     end
     if (wake_accept) begin
@@ -119,6 +125,9 @@ module chp_port_pend
     alloc_onehot[alloc_slot] = 1'b1;
   end
 
+  assign req_release = req_accept & ~req_pend_in;
+  assign released_count = 2'(req_release) + 2'(wake_accept);
+
   // both candidates are searched before the reservation is known
   assign free_before_reserve = free | released;
   assign first_free = first_set(free_before_reserve);
@@ -127,11 +136,12 @@ module chp_port_pend
   always_ff @(posedge clk) begin
     if (reset) begin
       free <= '1;
-      alloc_valid <= 1'b1;
+      free_count <= (SLOT_W + 1)'(SLOTS);
       alloc_slot <= '0;
     end else begin
       free <= free_before_reserve & ~(reserve ? alloc_onehot : '0);
-      {alloc_valid, alloc_slot} <= reserve ? second_free : first_free;
+      free_count <= free_count + (SLOT_W + 1)'(released_count) - (SLOT_W + 1)'(reserve);
+      alloc_slot <= reserve ? second_free : first_free;
     end
   end
 
@@ -185,16 +195,19 @@ module chp_port_pend
     end
   end
 
-  // store
+  // store, read for a wake ahead of an offer
   logic [63:0] store_read_data;
+
+  assign read_grant = read_request & ~wake_accept;
+  assign read_data = store_read_data[OPC_W + TAG_W + ADDR_W - 1:0];
 
   chp_sram_64x64 u_store (
     .clk       (clk),
     .write_en  (store_valid),
     .write_addr(store_slot),
     .write_data({{(64 - OPC_W - TAG_W - ADDR_W){1'b0}}, store_opcode, store_tag, store_addr}),
-    .read_en   (wake_accept),
-    .read_addr (wake_slot_in),
+    .read_en   (wake_accept | read_request),
+    .read_addr (wake_accept ? wake_slot_in : read_slot),
     .read_data (store_read_data)
   );
 
@@ -219,7 +232,7 @@ module chp_port_pend
     end else begin
       wake_read_valid <= wake_accept;
       wake_read_txn <= wake_accept ? wake_txn_in : '0;
-      wake_read_next <= wake_accept ? wake_next_read : '0;
+      wake_read_next <= (wake_accept & wake_next_read[NEXT_W-1]) ? wake_next_read : '0;
       wake_valid <= wake_read_valid;
       wake_txn <= wake_read_txn;
       {wake_opcode, wake_tag, wake_addr} <= wake_read_valid ? store_read_data[OPC_W + TAG_W + ADDR_W - 1:0] : '0;

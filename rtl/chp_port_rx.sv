@@ -20,7 +20,6 @@ module chp_port_rx
 
   // places freed behind the link
   input  logic              request_release,
-  input  logic              error_release,
   input  logic              line_release,
 
   // received messages
@@ -103,23 +102,20 @@ module chp_port_rx
   assign response_grant = ready & (response_owed != '0);
   assign data_grant = ready & (data_owed != '0);
   logic                        request_released;
-  logic                        error_released;
   logic                        line_released;
 
   // releases are registered first, to keep the counters off the end of the queues' paths
   always_ff @(posedge clk) begin
     if (reset) begin
       request_released <= 1'b0;
-      error_released <= 1'b0;
       line_released <= 1'b0;
     end else begin
       request_released <= request_release;
-      error_released <= error_release;
       line_released <= line_release;
     end
   end
 
-  assign request_freed = REQUEST_COUNT_W'(request_released) + REQUEST_COUNT_W'(error_released);
+  assign request_freed = REQUEST_COUNT_W'(request_released);
   assign data_freed = line_released ? DATA_COUNT_W'(8) : '0;
 
   // the whole capacity is owed out of reset and is paid once ready is up

@@ -368,11 +368,30 @@ module tb_port;
   endtask
 
   // request channel helpers
-  task automatic send_request(input logic [3:0] opcode, input logic [7:0] tag, input logic [39:0] addr);
+  // the socket sends a request only on a credit, and gives up after 50 cycles without one
+  int socket_request_credits = 0;
+
+  always @(negedge clk) begin
+    if (!lnk_ready) socket_request_credits = 0;
+    if (lnk_rx_req_credit) socket_request_credits++;
+  end
+
+  task automatic try_request(input logic [3:0] opcode, input logic [7:0] tag, input logic [39:0] addr, output bit sent);
+    sent = 1'b0;
+    for (int wait_cycles = 0; wait_cycles < 50 && socket_request_credits == 0; wait_cycles++) tick();
+    if (socket_request_credits == 0) return;
+    socket_request_credits--;
     lnk_rx_req_valid = 1;
     lnk_rx_req_data = {12'hABC, opcode, tag, addr};
     tick();
     lnk_rx_req_valid = 0;
+    sent = 1'b1;
+  endtask
+
+  task automatic send_request(input logic [3:0] opcode, input logic [7:0] tag, input logic [39:0] addr);
+    bit sent;
+    try_request(opcode, tag, addr, sent);
+    check(sent, "no request credit");
   endtask
 
   task automatic send_response(input logic [5:0] txn, input logic [2:0] state, input logic data_flag);
@@ -538,14 +557,14 @@ module tb_port;
     check(rx_req_credits == credits_before, "request credit before the error response left");
     check(offers.size() == 8, "undefined opcode offered");
     tx_rsp_owed = 1;
-    tick(6);
+    tick(8);
     check(tx_responses.size() == 1, $sformatf("error responses %0d", tx_responses.size()));
     if (tx_responses.size() > 0) begin
       check(tx_responses[0].data[23:0] == {3'b000, 1'b1, 1'b0, 8'h00, 3'b000, 8'h5A}, $sformatf("error response %h", tx_responses[0].data));
     end
     check(rx_req_credits == credits_before + 1, "one request credit after one error response");
     tx_rsp_owed = 1;
-    tick(6);
+    tick(8);
     check(tx_responses.size() == 2 && tx_responses[1].data[7:0] == 8'h5B, "second error response");
     check(rx_req_credits == credits_before + 2, "second request credit");
 
@@ -601,29 +620,73 @@ module tb_port;
     tick(3);
     check(offers.size() == 9 && offers[8].data[55:50] == 6'd0, $sformatf("slot after frees %0d", offers[offers.size() - 1].data[55:50]));
     return_offer_credit();
+
+    // wakes and queued offers share the store's read port
+    tick(4);
+    for (int i = 0; i < 6; i++) send_request(4'h1, 8'(8'hC0 + i), 40'(40'hC000 + i));
+    tick(4);
+    check(offers.size() == 13, $sformatf("offers %0d before the shared reads", offers.size()));
+    cmd_req_valid = 1;
+    cmd_req_pend = 1;
+    cmd_req_slot = slots[4];
+    tick();
+    cmd_req_slot = slots[5];
+    tick();
+    cmd_req_valid = 0;
+    start = wakes.size();
+    cmd_wake_valid = 1;
+    cmd_wake_slot = slots[4];
+    cmd_wake_txn = 6'd20;
+    req_credit = 1;
+    tick();
+    cmd_wake_slot = slots[5];
+    cmd_wake_txn = 6'd21;
+    tick();
+    cmd_wake_valid = 0;
+    req_credit = 0;
+    tick(6);
+    check(wakes.size() == start + 2, "wakes beside offers");
+    if (wakes.size() == start + 2) begin
+      check(wakes[start].data == {1'b0, 3'd0, 6'd0, 6'd20, offers[4].data[49:0]}, $sformatf("wake beside offer %h", wakes[start].data));
+      check(wakes[start + 1].data == {1'b0, 3'd0, 6'd0, 6'd21, offers[5].data[49:0]}, $sformatf("wake beside offer %h", wakes[start + 1].data));
+    end
+    check(offers.size() == 15, $sformatf("offers %0d after the shared reads", offers.size()));
+    for (int i = 9; i < offers.size(); i++) begin
+      check(offers[i].data[49:0] == {2'd1, 8'(8'hC0 + i - 9), 40'(40'hC000 + i - 9)}, $sformatf("offer %0d %h", i, offers[i].data));
+    end
   endtask
 
   // the store fills: requests wait in the queue without slots, and go once a slot frees
+  // the store fills: credits stop once every slot is spoken for, and one comes back per freed slot
   task automatic test_store_full();
     int offered;
+    int accepted;
+    bit sent;
     $display("test store full");
+    accepted = 0;
     for (int i = 0; i < STORE_SLOTS + 3; i++) begin
-      send_request(4'h1, 8'(i), 40'(64 * i));
+      try_request(4'h1, 8'(i), 40'(64 * i), sent);
+      if (!sent) break;
+      accepted++;
       return_offer_credit();
-      tick();
     end
     tick(5);
     offered = offers.size();
+    check(accepted == STORE_SLOTS, $sformatf("requests sent %0d with %0d slots", accepted, STORE_SLOTS));
     check(offered == STORE_SLOTS, $sformatf("offers %0d with %0d slots", offered, STORE_SLOTS));
-    check(rx_req_credits == RX_REQ_CAPACITY + STORE_SLOTS, $sformatf("request credits %0d", rx_req_credits));
+    check(rx_req_credits == STORE_SLOTS, $sformatf("request credits %0d", rx_req_credits));
+    for (int i = 0; i < offered; i++) check(offers[i].data[55:50] == 6'(i), "slots taken lowest first");
     cmd_req_valid = 1;
     cmd_req_pend = 0;
     cmd_req_slot = 6'd17;
     tick();
     cmd_req_valid = 0;
+    try_request(4'h2, 8'(STORE_SLOTS), 40'h4000, sent);
+    check(sent, "credit after a slot was freed");
+    return_offer_credit();
     tick(5);
     check(offers.size() == offered + 1 && offers[offered].data[55:50] == 6'd17, "offer into the freed slot");
-    check(offers[offered].data[47:40] == 8'(STORE_SLOTS), "the oldest waiting request goes first");
+    check(offers[offered].data[47:40] == 8'(STORE_SLOTS), "tag of the request in the freed slot");
   endtask
 
   // forwarded requests, snoop responses, merged responses
