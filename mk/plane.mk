@@ -32,3 +32,13 @@ chp_plane-image: $(BUILD)/chp_plane/place_dp.odb
 	IMAGE_DEF=$(BUILD)/chp_plane/place_dp.def IMAGE_PNG=doc/images/chp_plane_placement.png \
 	  IMAGE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLANE_PORT_LEF)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/chp_plane/image.tcl
+
+# static drop of the top's grid at the typical corner, and the bump sources for sign-off
+.PHONY: chp_plane-ir
+chp_plane-ir: $(BUILD)/chp_plane/place_dp.odb
+	@mkdir -p $(BUILD)/chp_plane/logs
+	DESIGN=chp_plane BUILD_DIR=$(BUILD)/chp_plane FLOW_SDC=$(chp_plane_SDC) THREADS=4 \
+	  FLOW_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLANE_PORT_LEF)" \
+	  FLOW_LIBS="$(subst _SS_,_TT_,$(CELL_LIBS)) $(PLANE_PORT_LIB)" \
+	  $(PNR_RUN) flow/chp_plane/ir.tcl > $(BUILD)/chp_plane/logs/ir.log 2>&1 || { tail -40 $(BUILD)/chp_plane/logs/ir.log; exit 1; }
+	cat $(BUILD)/chp_plane/reports/ir.rpt

@@ -80,10 +80,12 @@ for {set k 0} {$k < 8} {incr k} {
   set port_box($k) [list $x $y [expr {$x + $port_width}] [expr {$y + $port_height}]]
 }
 
-# rows end at the notch, a row short of it as beside the partitions
+# Rows end at the notch. Under it they stop some rows short, since the M9 straps end 1 um
+# short of its blockage and rails above their ends would get no via stack.
+set notch_clearance [expr {$notch_rows * $row_height}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $band_top - $row_height || [$box xMax] <= $notch_x} continue
+  if {[$box yMax] <= $band_top - $notch_clearance || [$box xMax] <= $notch_x} continue
   set name [$row getName]
   lassign [$row getOrigin] origin_x origin_y
   set orient [$row getOrient]

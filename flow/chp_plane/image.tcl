@@ -3,10 +3,14 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# supply wires would hide the cells; the picture drops them in memory only
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial]} {
-    foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
-  }
+# cells, partitions and blockages; wires and pins would hide the cells
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend options [list Layers/$layer false]
 }
-save_image -resolution 0.25 $::env(IMAGE_PNG)
+lappend options {Misc/Instances/Pins false} {{Shape Types/Pins} false} {Nets/Power false} {Nets/Ground false} {Misc/Regions true}
+set command [list save_image -resolution 0.4]
+foreach option $options {
+  lappend command -display_option $option
+}
+{*}$command $::env(IMAGE_PNG)

@@ -2,18 +2,109 @@ source flow/chp_plane/setup.tcl
 
 set stage $::env(STAGE)
 
+# a fence that only its group's cells may enter, from boxes in database units
+proc fence {name boxes cells} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  puts "fence $name: [llength $cells] cells"
+}
+
 if {$stage eq "place_gp"} {
   load_stage pdn
   set_dont_use $dont_use
   set_routing_layers -signal $signal_layers -clock $signal_layers
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set row [[[lindex [$block getRows] 0] getSite] getHeight]
 
   # a buffer at every port; test_mode is under case analysis, which buffer_ports leaves out
   buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
-  set block [ord::get_db_block]
   foreach port {test_mode} {
     insert_buffer -net [[$block findBTerm $port] getNet] -buffer_cell BUFx2_ASAP7_75t_R \
       -buffer_name ${port}_input -net_name ${port}_buffered
   }
+
+  # band and strips from the partitions
+  set north_east 0
+  set clock_x 0.0
+  foreach macro [block_instances u_port*] {
+    set box [$macro getBBox]
+    if {[$macro getOrient] eq "R0"} {
+      set south_bottom [$box yMin]
+      set band_bottom [$box yMax]
+    } else {
+      set band_top [$box yMin]
+      set north_top [$box yMax]
+      set north_east [expr {max($north_east, [$box xMax])}]
+    }
+    set pin [[$macro findITerm core_clk] getBBox]
+    set clock_x [expr {$clock_x + ([$pin xMin] + [$pin xMax]) / 2.0 / 8}]
+  }
+
+  # The link ports' buffers stand alone in the strips between the partitions and the die
+  # edge; without the fence the placer spills band logic into the strips.
+  set link_buffers {}
+  foreach port [$block getBTerms] {
+    if {![string match lnk* [$port getName]]} continue
+    foreach iterm [[$port getNet] getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} { lappend link_buffers [$iterm getInst] }
+    }
+  }
+  fence strips [list [list [$die xMin] [$die yMin] [$die xMax] $south_bottom] \
+    [list [$die xMin] $north_top $north_east [$die yMax]]] $link_buffers
+
+  # The serializer, arbiter, merge unit, crossbar scheduler and register file stand around the centre of the
+  # partitions' clock pins, in a box of the band as wide as their cells need at the centre's
+  # density. Left alone, the placer spreads them over the whole band.
+  set centre_cells {}
+  set centre_area 0.0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(u_serializer|u_req_arb|u_merge|u_xbar_sched|u_csr)\.} [$inst getName]]} continue
+    lappend centre_cells $inst
+    set master [$inst getMaster]
+    set centre_area [expr {$centre_area + [$master getWidth] * double([$master getHeight])}]
+  }
+  set half_width [expr {round($centre_area / $centre_density / ($band_top - $band_bottom) / 2)}]
+  fence centre [list [list [expr {round($clock_x) - $half_width}] $band_bottom \
+    [expr {round($clock_x) + $half_width}] $band_top]] $centre_cells
+
+  # Each partition's FWD registers and its crossbar output registers stand in the band along
+  # its crossbar edge. The placer would otherwise gather the eight output multiplexers into one
+  # crossbar east of the centre. An output register's destination is its bit's share of the
+  # flattened array.
+  set family_bits {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_xbar\.(xout_\w+)\\?\[(\d+)\\?\]} [$inst getName] -> family index]} { dict incr family_bits $family }
+  }
+  for {set k 0} {$k < 8} {incr k} { set port_cells($k) {} }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_bcast\.g_port\\?\[(\d)\\?\]\.} $name -> k]} {
+      lappend port_cells($k) $inst
+    } elseif {[regexp {^u_xbar\.(xout_\w+)\\?\[(\d+)\\?\]} $name -> family index]} {
+      lappend port_cells([expr {$index / ([dict get $family_bits $family] / 8)}]) $inst
+    }
+  }
+  set depth [expr {$port_rows * $row}]
+  for {set k 0} {$k < 8} {incr k} {
+    set box [[$block findInst u_port$k] getBBox]
+    if {$k < 5} {
+      set edge [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
+    } else {
+      set edge [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
+    }
+    fence port_$k [list $edge] $port_cells($k)
+  }
+  puts [format "centre at x = %.1f um, %.1f um wide" [expr {$clock_x / [$block getDbUnitsPerMicron]}] \
+    [expr {2.0 * $half_width / [$block getDbUnitsPerMicron]}]]
 
   global_placement -timing_driven -routability_driven -density $place_density
   report_stage place_gp
@@ -27,6 +118,7 @@ if {$stage eq "place_dp"} {
   estimate_parasitics -placement
 
   repair_design
+  detailed_placement
   repair_timing -setup -skip_pin_swap
   detailed_placement
   optimize_mirroring

@@ -7,6 +7,7 @@ set site asap7sc7p5t
 set partition_master chp_port
 set channel 4.0
 set strip_rows 8
+set notch_rows 5
 # the band's least height carries the crossbar and broadcast buses along the L; it grows
 # when the top's own cells would fill more than half of it
 set band_floor 30.0
@@ -30,4 +31,6 @@ set rail_width 0.018
 
 # placement
 set place_density 0.45
+set centre_density 0.5
+set port_rows 8
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
