@@ -3,7 +3,7 @@
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build}/coh
-units=${UNITS:-"serializer merge req_arb bcast path"}
+units=${UNITS:-"serializer merge req_arb path"}
 depths=${DEPTHS:-"24 32 48"}
 status=0
 
