@@ -12,9 +12,16 @@ BENCH_RUNS := workload latency conflict moesi errors full writeback core_reset a
 TEST ?= workload
 SEED ?= 1
 
-.PHONY: bench bench-one bench-build
+.PHONY: bench bench-one bench-build bench-files
 
 bench-build: $(BENCH_BIN)
+
+# source list of the bench, one file a line, for simulators that read one
+bench-files: $(BENCH_DIR)/files.f
+
+$(BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' $^ > $@
 
 # the RTL is timed in nanoseconds like the bench, so every module gets the same unit
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
