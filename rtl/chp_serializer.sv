@@ -107,7 +107,9 @@ module chp_serializer
   logic [TXN_W-1:0]                    free_first_txn;
   logic [TXN_W-1:0]                    free_second_txn;
 
-  // wake return, at most one port per cycle
+  // the ports are ORed into one wake register. This relies on every port
+  // returning a wake a fixed number of cycles after its command, since at
+  // most one wake command leaves per cycle
   logic                                wk_any;
   logic [TXN_W-1:0]                    wk_txn_or;
   logic [OPC_W-1:0]                    wk_opcode_or;
