@@ -13,4 +13,5 @@ Run   RTL          Stage      WNS ps    TNS ps    Hold ps   Overflow  DRC       
 002   d183c0f      place_dp   +101.3    0         n/a       0.099     not routed 4,007.4 (002_port_placement.rst)
 003   ff3e72a      place_dp   +140.9    0         n/a       0.100     not routed 4,039.0
 004   ff3e72a      early      n/a       n/a       n/a       n/a       n/a        sdc port entries missing (004_port_early_signoff.rst)
+010   0a6093b      synthesis  n/a       n/a       n/a       n/a       n/a        TABLE_DEPTH 32 chosen from 24/32/40/48 (010_table_depth.rst)
 ===== ============ ========== ========= ========= ========= ========= ========== ===================================
