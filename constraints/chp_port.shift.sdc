@@ -27,11 +27,14 @@ set link_outputs [get_ports {lnk_rx_*_credit lnk_tx_*_valid lnk_tx_*_data* lnk_t
 set test_inputs [get_ports {scan_en test_mode}]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports core_clk]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_rst_n scan_in*}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $top_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $link_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $test_inputs
+# the partition's timing views are written without drivers, which the top's own cells replace
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports core_clk]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_rst_n scan_in*}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $top_inputs
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $link_inputs
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $test_inputs
+}
 set_load 4.0 $top_outputs
 set_load 2.0 $link_outputs
 set_load 4.0 [get_ports scan_out*]
