@@ -7,8 +7,17 @@ LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 CELL_LIBS = $(foreach group,INVBUF_RVT_SS_nldm_220122.lib.gz AO_RVT_SS_nldm_211120.lib.gz \
   OA_RVT_SS_nldm_211120.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group))
 MACRO_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+
+# libraries at the fast and typical corners; the register files have one view, which serves every
+# corner under a doubled derate
+FAST_CELL_LIBS = $(subst _SS_,_FF_,$(CELL_LIBS))
+TYPICAL_CELL_LIBS = $(subst _SS_,_TT_,$(CELL_LIBS))
+FAST_MACRO_LIBS = $(MACRO_LIBS)
+TYPICAL_MACRO_LIBS = $(MACRO_LIBS)
 FLOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
 # DFFHQx4 and the other flops without a scan twin stay out of synthesis
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
@@ -49,6 +58,9 @@ synth_env = SCAN_FREE=1 DESIGN=$* SYNTH_OUT=$(BUILD)/$*/synth SYNTH_NETLIST=$(BU
   SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
   SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SOURCES="$($*_SOURCES)"
 flow_lib = flow/lib/flow.tcl flow/lib/scan.tcl
+# stages from the clock tree on repair and time both corners
+corner_env = FLOW_CORNERS="slow fast" FLOW_LIBS_slow="$(CELL_LIBS) $(MACRO_LIBS)" \
+  FLOW_LIBS_fast="$(FAST_CELL_LIBS) $(FAST_MACRO_LIBS)"
 
 .PHONY: FORCE
 FORCE:
@@ -66,7 +78,13 @@ $(BUILD)/%/place_gp.key: $(BUILD)/%/pdn.key FORCE
 $(BUILD)/%/place_dp.key: $(BUILD)/%/place_gp.key FORCE
 	$(call write_key,$< flow/$*/place.tcl,)
 $(BUILD)/%/cts.key: $(BUILD)/%/place_dp.key FORCE
-	$(call write_key,$< flow/$*/clock.tcl,)
+	$(call write_key,$< flow/$*/clock.tcl,$(FAST_CELL_LIBS) $(FAST_MACRO_LIBS))
+$(BUILD)/%/grt.key: $(BUILD)/%/cts.key FORCE
+	$(call write_key,$< flow/$*/route.tcl,)
+$(BUILD)/%/route.key: $(BUILD)/%/grt.key FORCE
+	$(call write_key,$< flow/$*/route.tcl,)
+$(BUILD)/%/eco.key: $(BUILD)/%/route.key FORCE
+	$(call write_key,$< flow/$*/eco.tcl,)
 
 # stages
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.key
@@ -80,7 +98,29 @@ $(BUILD)/%/place_gp.odb: $(BUILD)/%/place_gp.key $(BUILD)/%/pdn.odb
 $(BUILD)/%/place_dp.odb: $(BUILD)/%/place_dp.key $(BUILD)/%/place_gp.odb
 	$(call run_logged,$(stage_env) STAGE=place_dp $(PNR_RUN) flow/$*/place.tcl,place_dp)
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.key $(BUILD)/%/place_dp.odb
-	$(call run_logged,$(stage_env) $(PNR_RUN) flow/$*/clock.tcl,cts)
+	$(call run_logged,$(stage_env) $(corner_env) $(PNR_RUN) flow/$*/clock.tcl,cts)
+$(BUILD)/%/grt.odb: $(BUILD)/%/grt.key $(BUILD)/%/cts.odb
+	$(call run_logged,$(stage_env) $(corner_env) STAGE=grt $(PNR_RUN) flow/$*/route.tcl,grt)
+$(BUILD)/%/route.odb: $(BUILD)/%/route.key $(BUILD)/%/grt.odb
+	$(call run_logged,$(stage_env) $(corner_env) STAGE=route $(PNR_RUN) flow/$*/route.tcl,route)
+# the ECO stage writes the final database, DEF and netlist
+$(BUILD)/%/eco.odb: $(BUILD)/%/eco.key $(BUILD)/%/route.odb
+	$(call run_logged,$(stage_env) $(corner_env) $(PNR_RUN) flow/$*/eco.tcl,eco)
+
+# GDS of the final layout: the platform's cell layouts merged into the DEF, cells kept as instances.
+# The technology file names every LEF, and the register files have no layout of their own.
+$(BUILD)/%/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(FLOW_LEFS) --reference-dir $(@D)
+$(BUILD)/%/final/gds.done: $(BUILD)/%/eco.odb $(BUILD)/%/final/klayout.lyt
+	@echo "$* gds: $(BUILD)/$*/logs/gds.log"
+	@cd $(BUILD)/$*/final && GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=$* -rd in_def=$*.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$*.part.gds -rd tech_file=klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(abspath $(BUILD)/$*/logs/gds.log) 2>&1 \
+	  || { tail -20 $(abspath $(BUILD)/$*/logs/gds.log); exit 1; }
+	@mv $(BUILD)/$*/final/$*.part.gds $(BUILD)/$*/final/$*.gds
+	@touch $@
 
 # checks of a stage: every mode's constraints match and constrain, macros are legal, supplies are joined
 $(BUILD)/%/place_gp.checked: $(BUILD)/%/place_gp.odb flow/lib/check_stage.tcl $$($$*_MODE_SDCS)
@@ -95,15 +135,20 @@ $(BUILD)/%/place_gp.eq: $(BUILD)/%/place_gp.odb
 	  $(EQ_RUN) $* $(BUILD)/$*/place_gp.v $(BUILD)/$*/synth/stages $(BUILD)/$*/eqcheck
 
 define flow_design
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-place_gp $(1)-cts $(1)-eqcheck $(1)-check-floorplan
-.SECONDARY: $(foreach stage,synth floorplan pdn place_gp place_dp cts,$(BUILD)/$(1)/$(stage).key) \
-  $(BUILD)/$(1)/synth.v $(foreach stage,floorplan pdn place_gp place_dp cts,$(BUILD)/$(1)/$(stage).odb)
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-place_gp $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-gds \
+  $(1)-eqcheck $(1)-check-floorplan
+.SECONDARY: $(foreach stage,synth floorplan pdn place_gp place_dp cts grt route eco,$(BUILD)/$(1)/$(stage).key) $(BUILD)/$(1)/final/klayout.lyt \
+  $(BUILD)/$(1)/synth.v $(foreach stage,floorplan pdn place_gp place_dp cts grt route eco,$(BUILD)/$(1)/$(stage).odb)
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-pdn: $(BUILD)/$(1)/pdn.odb
 $(1)-place_gp: $(BUILD)/$(1)/place_gp.odb
 $(1)-place: $(BUILD)/$(1)/place_dp.odb
 $(1)-cts: $(BUILD)/$(1)/cts.odb
+$(1)-grt: $(BUILD)/$(1)/grt.odb
+$(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-eco: $(BUILD)/$(1)/eco.odb
+$(1)-gds: $(BUILD)/$(1)/final/gds.done
 $(1)-eqcheck: $(BUILD)/$(1)/place_gp.odb
 	$$(MAKE) --no-print-directory -B $(BUILD)/$(1)/place_gp.eq
 $(1)-check-floorplan: $(BUILD)/$(1)/place_dp.odb
@@ -111,6 +156,26 @@ $(1)-check-floorplan: $(BUILD)/$(1)/place_dp.odb
 	  $$(addprefix --lef ,$(FLOW_LEFS)) $$($(1)_CHECK_ARGS)
 endef
 $(foreach design,$(FLOW_DESIGNS),$(eval $(call flow_design,$(design))))
+
+# views for the top: the abstract and one timing view a corner, each from a session of its own
+chp_port_VIEW_STAGE ?= eco
+VIEW_LIBS_slow = $(CELL_LIBS) $(MACRO_LIBS)
+VIEW_LIBS_fast = $(FAST_CELL_LIBS) $(FAST_MACRO_LIBS)
+VIEW_LIBS_typical = $(TYPICAL_CELL_LIBS) $(TYPICAL_MACRO_LIBS)
+VIEW_INPUTS = $(BUILD)/chp_port/$(chp_port_VIEW_STAGE).odb flow/chp_port/views.tcl $(chp_port_SDC) $(flow_lib)
+
+$(BUILD)/chp_port/views/chp_port_%.lib: $(VIEW_INPUTS)
+	@mkdir -p $(BUILD)/chp_port/logs
+	@echo "chp_port $* view: $(BUILD)/chp_port/logs/views_$*.log"
+	@SCAN_FREE=1 DESIGN=chp_port BUILD_DIR=$(BUILD)/chp_port FLOW_SDC=$(chp_port_SDC) FLOW_LIBS="$(VIEW_LIBS_$*)" \
+	  VIEW_CORNER=$* VIEW_STAGE=$(chp_port_VIEW_STAGE) $(PNR_RUN) flow/chp_port/views.tcl \
+	  > $(BUILD)/chp_port/logs/views_$*.log 2>&1 || { tail -40 $(BUILD)/chp_port/logs/views_$*.log; exit 1; }
+$(BUILD)/chp_port/views/chp_port.lef: $(BUILD)/chp_port/views/chp_port_slow.lib
+	@test -f $@
+
+.PHONY: chp_port-views
+chp_port-views: $(foreach corner,slow fast typical,$(BUILD)/chp_port/views/chp_port_$(corner).lib) \
+  $(BUILD)/chp_port/views/chp_port.lef
 
 # picture of the placed partition, drawn from its DEF
 .PHONY: chp_port-image

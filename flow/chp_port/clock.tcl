@@ -4,20 +4,41 @@ load_stage place_dp
 set_dont_use $dont_use
 estimate_parasitics -placement
 
-# the tree is routed on M5, whose resistance is well under the platform's clock estimate
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+# one tree from core_clk for flops, clock gates and register files
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_limit
 
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_constraints
-set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-repair_timing -setup -hold
+
+# the register files hang on leaves of the register tree. A tree of their own would clock them far
+# from the flops that they exchange data with, so each clock pin must arrive within the skew limit
+# of the registers' mean at the slow corner.
+set mean [mean_clock_arrival core_clk slow]
+foreach macro [block_instances] {
+  foreach pin $clock_macro_pins {
+    with_output_to_variable text { report_arrival -scene slow -digits 1 [$macro getName]/$pin }
+    regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late
+    set offset [expr {($early + $late) / 2 - $mean}]
+    puts [format "clock: %s/%s at %.1f ps, %+.1f ps from the registers' mean" [$macro getName] $pin [expr {($early + $late) / 2}] $offset]
+    if {abs($offset) > $clock_skew_limit} {
+      error "[$macro getName]/$pin is clocked [format %.1f $offset] ps from the registers' mean"
+    }
+  }
+}
+
+# setup, then hold at both corners
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_skew > $build/reports/cts.skew.rpt
+foreach corner [flow_corners] {
+  report_clock_skew -scene $corner >> $build/reports/cts.skew.rpt
+  report_clock_latency -scene $corner >> $build/reports/cts.skew.rpt
+}
 report_stage cts
 save_stage cts

@@ -54,7 +54,11 @@ foreach group $pin_groups {
   lassign $group edge begin end patterns
   pin_region $edge $begin $end $patterns
 }
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -exclude $pin_exclude
+set exclusions {}
+foreach region $pin_exclude {
+  lappend exclusions -exclude $region
+}
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers {*}$exclusions
 
 # scan flops
 scan_swap_flops $scan_enable

@@ -21,6 +21,11 @@ if {$stage eq "place_dp"} {
   set_dont_use $dont_use
   estimate_parasitics -placement
 
+  # every switching port meets a buffer, which later repairs may size but not take out
+  buffer_ports
+  set_dont_touch [get_cells -of_objects [get_nets -of_objects [all_inputs]] -filter "ref_name =~ BUF*"]
+  set_dont_touch [get_cells -of_objects [get_nets -of_objects [all_outputs]] -filter "ref_name =~ BUF*"]
+
   # slew, load and fanout first, which also builds the scan enable tree
   repair_design
   repair_timing -setup -skip_pin_swap

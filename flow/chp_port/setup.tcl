@@ -56,6 +56,13 @@ set strap_spacing 0.072
 set strap_pitch 5.4
 # no strap may straddle a register file edge, where it gets no via to the M4 stripes
 set strap_offset 1.0
+# the straps and the via stacks onto the edge rows' rails reach the north and south edges, so no pin
+# may stand within 0.25 um of a strap pair there
+for {set x $strap_offset} {$x < $die_width} {set x [expr {$x + $strap_pitch}]} {
+  set begin [expr {$x - $strap_width / 2 - 0.25}]
+  set end [expr {$x + $strap_spacing + 1.5 * $strap_width + 0.25}]
+  lappend pin_exclude top:$begin-$end bottom:$begin-$end
+}
 # drop estimate before the workload's activity: slow-corner supply, inputs toggling every tenth cycle
 set supply_voltage 0.63
 set input_activity 0.1
@@ -70,3 +77,27 @@ set scan_avoid_last {*sync1* *stage1*}
 # placement
 set place_density 0.62
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN*}
+
+# clock tree
+# a BUFx12 root over BUFx4 and BUFx8 levels puts the registers about 320 ps behind the pin at the
+# slow corner, the partition's share of the insertion
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set clock_skew_limit 30.0
+set clock_macro_pins {rclk wclk}
+
+# hold repair aims past zero at both corners, since extraction and the top's flat timing read a few
+# ps worse than the placement estimate
+set hold_margin 5.0
+
+# routing
+set route_bottom_layer M2
+set route_top_layer $max_layer
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set extraction_rules $platform/rcx_patterns.rules
+
+# eco
+# sign-off leaves its extraction of the last final layout here, one file a corner
+set eco_parasitics build/signoff/$design/parasitics
+set eco_hold_margin 2.0

@@ -5,13 +5,30 @@ set sdc_file $::env(FLOW_SDC)
 set_thread_count $::env(THREADS)
 file mkdir $build/reports
 
+# one corner from FLOW_LIBS, or with FLOW_CORNERS each corner from FLOW_LIBS_<corner>
 proc read_libraries {} {
   foreach lef $::env(FLOW_LEFS) {
     read_lef $lef
   }
-  foreach lib $::env(FLOW_LIBS) {
-    read_liberty $lib
+  if {![info exists ::env(FLOW_CORNERS)]} {
+    foreach lib $::env(FLOW_LIBS) {
+      read_liberty $lib
+    }
+    return
   }
+  define_corners {*}$::env(FLOW_CORNERS)
+  foreach corner $::env(FLOW_CORNERS) {
+    foreach lib $::env(FLOW_LIBS_$corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc flow_corners {} {
+  if {[info exists ::env(FLOW_CORNERS)]} {
+    return $::env(FLOW_CORNERS)
+  }
+  return {}
 }
 
 # counts SDC lines that match nothing, since the timer only warns of them
@@ -48,11 +65,46 @@ proc report_stage {stage} {
   report_checks -path_delay max -group_path_count 30 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report.setup.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt
   report_counts $report.counts.rpt
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    report_hold $report
+  }
+}
+
+# worst setup and hold slack of each corner, {corner {setup S hold H}}; the corner is "all" in a
+# session of one corner
+proc corner_slacks {} {
+  set corners [flow_corners]
+  if {![llength $corners]} {
+    set corners all
+  }
+  set found {}
+  foreach corner $corners {
+    set scene [expr {$corner eq "all" ? {} : [list -scene $corner]}]
+    foreach {side name} {max setup min hold} {
+      with_output_to_variable text { report_checks -path_delay $side {*}$scene -format end -group_path_count 1 -digits 1 }
+      set slack [lindex [regexp -all -inline -line {^\S+ \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \([A-Z]+\)} $text] 1]
+      dict set found $corner $name $slack
+    }
+  }
+  return $found
+}
+
+# slacks by corner once the tree is built, and the hold paths
+proc report_hold {report} {
+  set out [open $report.corners.rpt w]
+  dict for {corner slacks} [corner_slacks] {
+    dict for {name slack} $slacks {
+      puts $out [format "%-6s %-6s %s" $corner $name $slack]
+    }
+  }
+  close $out
+  report_checks -path_delay min -group_path_count 30 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report.hold.rpt
 }
 
 # cells by kind; taps and endcaps are counted apart, as sign-off leaves them out of the cell count
 proc report_counts {file} {
-  set counts [dict create cells 0 area 0.0 taps 0 macros 0 flops 0 latches 0 clock_gates 0 buffers 0]
+  set counts [dict create cells 0 area 0.0 taps 0 macros 0 flops 0 latches 0 clock_gates 0 buffers 0 \
+    hold_buffers 0 hold_area 0.0 clock_buffers 0 fillers 0]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -65,8 +117,19 @@ proc report_counts {file} {
       dict incr counts taps
       continue
     }
+    if {[$master getType] eq "CORE_SPACER"} {
+      dict incr counts fillers
+      continue
+    }
     dict incr counts cells
     dict set counts area [expr {[dict get $counts area] + $area}]
+    if {[string match hold* [$inst getName]]} {
+      dict incr counts hold_buffers
+      dict set counts hold_area [expr {[dict get $counts hold_area] + $area}]
+    }
+    if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+      dict incr counts clock_buffers
+    }
     switch -glob $name {
       SDFH* - DFF* { dict incr counts flops }
       DLL* - DHL* { dict incr counts latches }
@@ -76,7 +139,7 @@ proc report_counts {file} {
   }
   set out [open $file w]
   dict for {key value} $counts {
-    puts $out [format "%-12s %s" $key [expr {$key eq "area" ? [format %.1f $value] : $value}]]
+    puts $out [format "%-13s %s" $key [expr {[string match *area $key] ? [format %.1f $value] : $value}]]
   }
   close $out
 }
