@@ -83,8 +83,10 @@ $(BUILD)/%/grt.key: $(BUILD)/%/cts.key FORCE
 	$(call write_key,$< flow/$*/route.tcl,)
 $(BUILD)/%/route.key: $(BUILD)/%/grt.key FORCE
 	$(call write_key,$< flow/$*/route.tcl,)
+# the ECO also runs again when sign-off has extracted a layout other than the last
+eco_parasitics = $(shell cat $(BUILD)/signoff/$(1)/parasitics/*.spef 2>/dev/null | grep -v '^\*DATE' | sha256sum)
 $(BUILD)/%/eco.key: $(BUILD)/%/route.key FORCE
-	$(call write_key,$< flow/$*/eco.tcl,)
+	$(call write_key,$< flow/$*/eco.tcl,$(call eco_parasitics,$*))
 
 # stages
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.key

@@ -17,7 +17,7 @@ proc net_terminals {net} {
 # parasitics of the routed wires, replaced by sign-off's own where a run has left them
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 foreach corner [flow_corners] {
-  set spef $eco_parasitics/$corner.spef
+  set spef $eco_parasitics/[dict get $eco_parasitics_corners $corner].spef
   if {[file exists $spef]} {
     puts "eco: $corner corner timed with $spef"
     read_spef -corner $corner $spef

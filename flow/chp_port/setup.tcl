@@ -98,6 +98,7 @@ set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DEC
 set extraction_rules $platform/rcx_patterns.rules
 
 # eco
-# sign-off leaves its extraction of the last final layout here, one file a corner
+# sign-off leaves its extraction of the last final layout here, one file a corner under its own name
 set eco_parasitics build/signoff/$design/parasitics
+set eco_parasitics_corners {slow SS fast FF}
 set eco_hold_margin 2.0

@@ -99,6 +99,35 @@ proc report_hold {report} {
   }
   close $out
   report_checks -path_delay min -group_path_count 30 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report.hold.rpt
+  report_clock_arrivals $report.clock.rpt [get_name [lindex [all_clocks] 0]]
+}
+
+# rising-edge arrival at each register clock pin, midway between early and late, by corner: fewest,
+# mean and most, and the spread. Register files are left out.
+proc report_clock_arrivals {file clock} {
+  set corners [flow_corners]
+  if {![llength $corners]} {
+    set corners all
+  }
+  set out [open $file w]
+  foreach corner $corners {
+    set scene [expr {$corner eq "all" ? {} : [list -scene $corner]}]
+    set times {}
+    set macros [lmap inst [block_instances] { $inst getName }]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      if {[get_full_name [get_cells -of_objects $pin]] in $macros} continue
+      with_output_to_variable text { report_arrival {*}$scene -digits 2 $pin }
+      if {[regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
+        lappend times [expr {($early + $late) / 2}]
+      }
+    }
+    set least [tcl::mathfunc::min {*}$times]
+    set most [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $out [format "%-6s registers %d  insertion %.1f to %.1f ps, mean %.1f  spread %.1f ps" \
+      $corner [llength $times] $least $most $mean [expr {$most - $least}]]
+  }
+  close $out
 }
 
 # cells by kind; taps and endcaps are counted apart, as sign-off leaves them out of the cell count
