@@ -18,8 +18,10 @@ $(eval $(call flow_design,chp_plane))
 # keeps the flop with asynchronous clear that its reset synchronizers need
 $(BUILD)/chp_plane/%: THREADS = 4
 $(BUILD)/chp_plane/%: MACRO_LIBS = $(PLANE_PORT_LIB)
-$(BUILD)/chp_plane/%: FLOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLANE_PORT_LEF)
+$(BUILD)/chp_plane/%: CELL_LIBS := $(CELL_LIBS) $(subst _RVT_,_LVT_,$(CELL_LIBS))
+PLANE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLANE_PORT_LEF)
+$(BUILD)/chp_plane/%: FLOW_LEFS = $(PLANE_LEFS)
 $(BUILD)/chp_plane/%: SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*
 
 $(BUILD)/chp_plane/synth.key: $(PLANE_PORT_LIB)
@@ -30,7 +32,7 @@ $(BUILD)/chp_plane/floorplan.key: $(PLANE_PORT_LEF)
 chp_plane-image: $(BUILD)/chp_plane/place_dp.odb
 	@mkdir -p doc/images
 	IMAGE_DEF=$(BUILD)/chp_plane/place_dp.def IMAGE_PNG=doc/images/chp_plane_placement.png \
-	  IMAGE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLANE_PORT_LEF)" \
+	  IMAGE_LEFS="$(PLANE_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/chp_plane/image.tcl
 
 # static drop of the top's grid at the typical corner, and the bump sources for sign-off
@@ -38,7 +40,6 @@ chp_plane-image: $(BUILD)/chp_plane/place_dp.odb
 chp_plane-ir: $(BUILD)/chp_plane/place_dp.odb
 	@mkdir -p $(BUILD)/chp_plane/logs
 	DESIGN=chp_plane BUILD_DIR=$(BUILD)/chp_plane FLOW_SDC=$(chp_plane_SDC) THREADS=4 \
-	  FLOW_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLANE_PORT_LEF)" \
-	  FLOW_LIBS="$(subst _SS_,_TT_,$(CELL_LIBS)) $(PLANE_PORT_LIB)" \
+	  FLOW_LEFS="$(PLANE_LEFS)" FLOW_LIBS="$(subst _SS_,_TT_,$(CELL_LIBS) $(subst _RVT_,_LVT_,$(CELL_LIBS))) $(PLANE_PORT_LIB)" \
 	  $(PNR_RUN) flow/chp_plane/ir.tcl > $(BUILD)/chp_plane/logs/ir.log 2>&1 || { tail -40 $(BUILD)/chp_plane/logs/ir.log; exit 1; }
 	cat $(BUILD)/chp_plane/reports/ir.rpt

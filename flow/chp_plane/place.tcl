@@ -106,7 +106,7 @@ if {$stage eq "place_gp"} {
   puts [format "centre at x = %.1f um, %.1f um wide" [expr {$clock_x / [$block getDbUnitsPerMicron]}] \
     [expr {2.0 * $half_width / [$block getDbUnitsPerMicron]}]]
 
-  global_placement -timing_driven -routability_driven -density $place_density
+  global_placement -timing_driven -density $place_density
   report_stage place_gp
   save_stage place_gp
 }
@@ -119,7 +119,7 @@ if {$stage eq "place_dp"} {
 
   repair_design
   detailed_placement
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup
   detailed_placement
   optimize_mirroring
   check_placement -verbose

@@ -30,7 +30,7 @@ set strap_offset 2.7
 set rail_width 0.018
 
 # placement
-set place_density 0.45
+set place_density 0.6
 set centre_density 0.5
 set port_rows 8
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
