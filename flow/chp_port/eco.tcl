@@ -1,35 +1,41 @@
 source flow/chp_port/setup.tcl
 
+# parasitics of the routed wires, replaced by sign-off's own where its last run read this routed layout
+proc read_parasitics {} {
+  global build design extraction_rules eco_report eco_parasitics eco_parasitics_corners
+  extract_parasitics -for_timing -ext_model_file $extraction_rules
+  set fits 0
+  if {[file exists $eco_report]} {
+    set channel [open $eco_report]
+    set text [read $channel]
+    close $channel
+    set routed [lindex [exec sha256sum $build/route.def] 0]
+    set fits [string match "*\"$build/final/$design.def\": \"$routed\"*" $text]
+  }
+  foreach corner [flow_corners] {
+    set spef $eco_parasitics/[dict get $eco_parasitics_corners $corner].spef
+    if {$fits && [file exists $spef]} {
+      puts "eco: $corner corner timed with $spef"
+      read_spef -corner $corner $spef
+    } elseif {[file exists $spef]} {
+      puts "eco: $spef is of another layout and is left out"
+    }
+  }
+}
+
 set ::clock_tree_built 1
-load_stage route
+load_stage route read_parasitics
+read_parasitics
 set_dont_use $dont_use
 file mkdir $build/final
-
-proc net_terminals {net} {
-  set terminals {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend terminals [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return [lsort $terminals]
-}
-
-# parasitics of the routed wires, replaced by sign-off's own where a run has left them
-extract_parasitics -for_timing -ext_model_file $extraction_rules
-foreach corner [flow_corners] {
-  set spef $eco_parasitics/[dict get $eco_parasitics_corners $corner].spef
-  if {[file exists $spef]} {
-    puts "eco: $corner corner timed with $spef"
-    read_spef -corner $corner $spef
-  }
-}
 
 # what is left to repair
 set failing {}
 dict for {corner slacks} [corner_slacks] {
   dict for {name slack} $slacks {
     puts "eco: $corner $name slack $slack"
-    if {$slack eq "" || $slack < 0} {
+    set floor [expr {$name eq "hold" ? $eco_hold_margin : 0.0}]
+    if {$slack eq "" || $slack < $floor} {
       lappend failing "$corner $name"
     }
   }

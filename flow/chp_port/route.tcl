@@ -4,7 +4,7 @@ set stage $::env(STAGE)
 set ::clock_tree_built 1
 
 if {$stage eq "grt"} {
-  load_stage cts
+  load_stage cts {estimate_parasitics -placement}
   set_dont_use $dont_use
   set_routing_layers -signal $signal_layers -clock $signal_layers
 
@@ -27,7 +27,7 @@ if {$stage eq "grt"} {
 }
 
 if {$stage eq "route"} {
-  load_stage grt
+  load_stage grt {estimate_parasitics -placement}
   set_dont_use $dont_use
 
   detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \

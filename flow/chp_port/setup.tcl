@@ -86,9 +86,10 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set clock_skew_limit 30.0
 set clock_macro_pins {rclk wclk}
 
-# hold repair aims past zero at both corners, since extraction and the top's flat timing read a few
-# ps worse than the placement estimate
-set hold_margin 5.0
+# hold repair aims 10 ps past zero at both corners, since the top's flat timing reads hold inside a
+# partition a few ps worse than the partition alone. Most of the ends near zero are scan shifts at the
+# fast corner, so each 5 ps of margin costs a few hundred buffers.
+set hold_margin 10.0
 
 # routing
 set route_bottom_layer M2
@@ -100,5 +101,7 @@ set extraction_rules $platform/rcx_patterns.rules
 # eco
 # sign-off leaves its extraction of the last final layout here, one file a corner under its own name
 set eco_parasitics build/signoff/$design/parasitics
+set eco_report build/signoff/$design/report.json
 set eco_parasitics_corners {slow SS fast FF}
-set eco_hold_margin 2.0
+# routed hold under this margin is repaired again, for the top's flat timing
+set eco_hold_margin 5.0

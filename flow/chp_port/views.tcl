@@ -7,7 +7,7 @@ set views $build/views
 file mkdir $views
 set ::clock_tree_built 1
 set ::timing_view 1
-load_stage $::env(VIEW_STAGE)
+load_stage $::env(VIEW_STAGE) {extract_parasitics -for_timing -ext_model_file $extraction_rules}
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib.part

@@ -40,10 +40,15 @@ proc read_constraints {} {
   source $::platform/setRC.tcl
 }
 
-proc load_stage {stage} {
+# a script given as parasitics runs before the constraints are read, since port budgets after the
+# clock tree take the mean clock arrival of the layout as timed then
+proc load_stage {stage {parasitics {}}} {
   global design build
   read_libraries
   read_db $build/$stage.odb
+  if {$parasitics ne ""} {
+    uplevel #0 $parasitics
+  }
   read_constraints
 }
 
