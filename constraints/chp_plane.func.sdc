@@ -60,16 +60,16 @@ set_output_delay {*}$outside -max [expr {0.5 * $period}] [get_ports irq]
 set_output_delay {*}$outside -min 0.0 [get_ports irq]
 
 # test ports
-set_input_delay {*}$outside -max [expr {0.70 * $period}] [get_ports scan_in*]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-# scan_en is static while the functional clocks run. When the flow leaves it free it is timed
-# from the pin at both clocks, so that its buffer tree is built short.
-set_input_delay {*}$outside -max 0.0 [get_ports scan_en]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+# The scan ports carry no functional data, yet the partitions' views time their scan pins in every
+# mode. In functional mode they get no outside delay, so only the wire across the top counts there;
+# the shift mode gives them their budgets. scan_en, when the flow leaves it free, is timed the same
+# way at both clocks, so that its buffer tree is built short.
+set_input_delay {*}$outside -max 0.0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside_ahb -max 0.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$outside_ahb -min 0.0 -add_delay [get_ports scan_en]
 # the partitions' chains end on lockup latches that open on the falling edge, so scan_out counts from that edge
-set_output_delay {*}$outside -clock_fall -max [expr {0.70 * $period}] [get_ports scan_out*]
+set_output_delay {*}$outside -clock_fall -max 0.0 [get_ports scan_out*]
 set_output_delay {*}$outside -clock_fall -min 0.0 [get_ports scan_out*]
 
 # resets
