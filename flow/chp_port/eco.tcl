@@ -1,5 +1,14 @@
 source flow/chp_port/setup.tcl
 
+proc net_terminals {net} {
+  set terminals {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend terminals [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $terminals]
+}
+
 # parasitics of the routed wires, replaced by sign-off's own where its last run read this routed layout
 proc read_parasitics {} {
   global build design extraction_rules eco_report eco_parasitics eco_parasitics_corners
