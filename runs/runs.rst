@@ -14,4 +14,10 @@ Run   RTL          Stage      WNS ps    TNS ps    Hold ps   Overflow  DRC       
 003   ff3e72a      place_dp   +140.9    0         n/a       0.100     not routed 4,039.0
 004   ff3e72a      early      n/a       n/a       n/a       n/a       n/a        sdc port entries missing (004_port_early_signoff.rst)
 010   0a6093b      synthesis  n/a       n/a       n/a       n/a       n/a        TABLE_DEPTH 32 chosen from 24/32/40/48 (010_table_depth.rst)
+P01   wt           pdn        n/a       n/a       n/a       n/a       n/a        plane, stand-in partitions; drop 68% to 1.0% (P01_plane_grid.rst)
+P02   wt           place_dp   +13.5     0         n/a       0.099     not routed 5,506.9 plane, no fences (P02_plane_fences.rst)
+P02   wt           place_dp   +6.3      0         n/a       0.095     not routed 5,915.2 plane, strip, centre and port fences
+P03   92ce3e1+wt   place_dp   -237.0    -32,992   n/a       0.100     not routed 5,951.7 plane, partition pins, routability, pins kept (P03_plane_settings.rst)
+P03   92ce3e1+wt   place_dp   +18.4     0         n/a       0.100     not routed 5,911.9 plane, 60% density, pin swap
+P04   0a6093b      place_dp   -7.8      -15.6     n/a       0.100     not routed 5,931.0 plane, stage checks pass in both modes (P04_plane_placement.rst)
 ===== ============ ========== ========= ========= ========= ========= ========== ===================================
