@@ -15,12 +15,10 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
 # modes
-# Functional mode holds the scan enable low. The flow leaves it free (SCAN_FREE set), so that the
-# shift paths get hold repair in the same run.
-if {![info exists ::env(SCAN_FREE)]} {
-  # scan_en is 0 in functional mode
-  set_case_analysis 0 [get_ports scan_en]
-}
+# scan_en is 0 in functional mode. The top holds it even where the flow frees the partitions'
+# enables (SCAN_FREE), because the top has no scan flops of its own yet and the partitions'
+# views start their enable trees at the pin.
+set_case_analysis 0 [get_ports scan_en]
 # test_mode is 0 in functional mode, which leaves the clock gates to their enables and the reset
 # synchronizers to their resets
 set_case_analysis 0 [get_ports test_mode]
@@ -61,13 +59,10 @@ set_output_delay {*}$outside -min 0.0 [get_ports irq]
 
 # test ports
 # The scan ports carry no functional data, yet the partitions' views time their scan pins in every
-# mode. In functional mode they get no outside delay, so only the wire across the top counts there;
-# the shift mode gives them their budgets. scan_en, when the flow leaves it free, is timed the same
-# way at both clocks, so that its buffer tree is built short.
-set_input_delay {*}$outside -max 0.0 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside_ahb -max 0.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$outside_ahb -min 0.0 -add_delay [get_ports scan_en]
+# mode. In functional mode the inputs get no outside delay, so only the wire across the top counts
+# there; the shift mode gives them their budgets.
+set_input_delay {*}$outside -max 0.0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 # the partitions' chains end on lockup latches that open on the falling edge, so scan_out counts from that edge
 set_output_delay {*}$outside -clock_fall -max 0.0 [get_ports scan_out*]
 set_output_delay {*}$outside -clock_fall -min 0.0 [get_ports scan_out*]

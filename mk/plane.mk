@@ -14,18 +14,17 @@ chp_plane_EQ_REMOVE_PORTS = scan_out
 # expanded its own list by the time this file is read
 $(eval $(call flow_design,chp_plane))
 
-# the top runs on four threads, with the partition's views in place of the register files, and
-# keeps the flop with asynchronous clear that its reset synchronizers need
+# The top runs on four threads, with RVT and LVT cells, the partition's views in place of the
+# register files, and the flop with asynchronous clear that its reset synchronizers need. The
+# views are read as they stand and are no prerequisite, since a prerequisite would be built with
+# these settings: build them first with chp_port-views.
+PLANE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLANE_PORT_LEF)
 $(BUILD)/chp_plane/%: THREADS = 4
 $(BUILD)/chp_plane/%: MACRO_LIBS = $(PLANE_PORT_LIB)
 $(BUILD)/chp_plane/%: CELL_LIBS := $(CELL_LIBS) $(subst _RVT_,_LVT_,$(CELL_LIBS))
-PLANE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLANE_PORT_LEF)
 $(BUILD)/chp_plane/%: FLOW_LEFS = $(PLANE_LEFS)
 $(BUILD)/chp_plane/%: SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*
-
-$(BUILD)/chp_plane/synth.key: $(PLANE_PORT_LIB)
-$(BUILD)/chp_plane/floorplan.key: $(PLANE_PORT_LEF)
 
 # picture of the placed plane
 .PHONY: chp_plane-image

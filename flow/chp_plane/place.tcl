@@ -25,9 +25,9 @@ if {$stage eq "place_gp"} {
   set die [$block getDieArea]
   set row [[[lindex [$block getRows] 0] getSite] getHeight]
 
-  # a buffer at every port; test_mode is under case analysis, which buffer_ports leaves out
+  # a buffer at every port; scan_en and test_mode are under case analysis, which buffer_ports leaves out
   buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
-  foreach port {test_mode} {
+  foreach port {scan_en test_mode} {
     insert_buffer -net [[$block findBTerm $port] getNet] -buffer_cell BUFx2_ASAP7_75t_R \
       -buffer_name ${port}_input -net_name ${port}_buffered
   }
