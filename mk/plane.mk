@@ -2,6 +2,7 @@
 PLANE_PORT_VIEWS ?= $(BUILD)/chp_port/views
 PLANE_PORT_LEF ?= $(PLANE_PORT_VIEWS)/chp_port.lef
 PLANE_PORT_LIB ?= $(PLANE_PORT_VIEWS)/chp_port_slow.lib
+PLANE_PORT_TYPICAL_LIB ?= $(PLANE_PORT_VIEWS)/chp_port_typical.lib
 
 chp_plane_SOURCES ?= rtl/chp_pkg.sv $(filter-out rtl/chp_pkg.sv rtl/chp_port%.sv $(WRAPPERS),$(sort $(wildcard rtl/chp_*.sv))) $(WRAPPERS)
 chp_plane_SDC = constraints/chp_plane.func.sdc
@@ -39,6 +40,6 @@ chp_plane-image: $(BUILD)/chp_plane/place_dp.odb
 chp_plane-ir: $(BUILD)/chp_plane/place_dp.odb
 	@mkdir -p $(BUILD)/chp_plane/logs
 	DESIGN=chp_plane BUILD_DIR=$(BUILD)/chp_plane FLOW_SDC=$(chp_plane_SDC) THREADS=4 \
-	  FLOW_LEFS="$(PLANE_LEFS)" FLOW_LIBS="$(subst _SS_,_TT_,$(CELL_LIBS) $(subst _RVT_,_LVT_,$(CELL_LIBS))) $(PLANE_PORT_LIB)" \
+	  FLOW_LEFS="$(PLANE_LEFS)" FLOW_LIBS="$(subst _SS_,_TT_,$(CELL_LIBS) $(subst _RVT_,_LVT_,$(CELL_LIBS))) $(PLANE_PORT_TYPICAL_LIB)" \
 	  $(PNR_RUN) flow/chp_plane/ir.tcl > $(BUILD)/chp_plane/logs/ir.log 2>&1 || { tail -40 $(BUILD)/chp_plane/logs/ir.log; exit 1; }
 	cat $(BUILD)/chp_plane/reports/ir.rpt
