@@ -30,7 +30,7 @@ static drop VDD / VSS             0.66 / 0.85%  n/a           0.61 / 0.79%
 The views' pin loads and limits cost 1,400 um2 of buffers and sizing, most of it added by the timing-driven
 global placement's own repair. Every failing end is in the crossbar scheduler, a round-robin pick and a count
 of granted lines in one cycle. The shift mode's stage check passes. The functional mode's fails only because
-the router prints a note (STA-3793) about the case-analysis constants on the views' ``scan_en`` and
+the layout tool prints a note (STA-3793) about the case-analysis constants on the views' ``scan_en`` and
 ``test_mode`` pins; OpenROAD's own check_setup on the same placement prints nothing.
 
 Not run: clock tree, hold, routing, scan stitching at the top.
