@@ -72,9 +72,13 @@ if {$stage eq "place_gp"} {
     set master [$inst getMaster]
     set centre_area [expr {$centre_area + [$master getWidth] * double([$master getHeight])}]
   }
+  # The fence leaves a window at the centre itself, where the clock trunk branches and its
+  # buffers, which join no group, must find sites.
   set half_width [expr {round($centre_area / $centre_density / ($band_top - $band_bottom) / 2)}]
-  fence centre [list [list [expr {round($clock_x) - $half_width}] $band_bottom \
-    [expr {round($clock_x) + $half_width}] $band_top]] $centre_cells
+  set half_window [expr {round($clock_window * [$block getDbUnitsPerMicron] / 2)}]
+  set x [expr {round($clock_x)}]
+  fence centre [list [list [expr {$x - $half_width - $half_window}] $band_bottom [expr {$x - $half_window}] $band_top] \
+    [list [expr {$x + $half_window}] $band_bottom [expr {$x + $half_width + $half_window}] $band_top]] $centre_cells
 
   # Each partition's FWD registers and its crossbar output registers stand in the band along
   # its crossbar edge. The placer would otherwise gather the eight output multiplexers into one
@@ -103,8 +107,8 @@ if {$stage eq "place_gp"} {
     }
     fence port_$k [list $edge] $port_cells($k)
   }
-  puts [format "centre at x = %.1f um, %.1f um wide" [expr {$clock_x / [$block getDbUnitsPerMicron]}] \
-    [expr {2.0 * $half_width / [$block getDbUnitsPerMicron]}]]
+  puts [format "centre at x = %.1f um, %.1f um wide with a %.1f um window" [expr {$clock_x / [$block getDbUnitsPerMicron]}] \
+    [expr {2.0 * $half_width / [$block getDbUnitsPerMicron]}] $clock_window]
 
   global_placement -timing_driven -density $place_density
   report_stage place_gp

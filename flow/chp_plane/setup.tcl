@@ -32,5 +32,6 @@ set rail_width 0.018
 # placement
 set place_density 0.6
 set centre_density 0.5
+set clock_window 4.0
 set port_rows 8
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
