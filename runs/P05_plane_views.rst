@@ -34,3 +34,8 @@ the layout tool prints a note (STA-3793) about the case-analysis constants on th
 ``test_mode`` pins; OpenROAD's own check_setup on the same placement prints nothing.
 
 Not run: clock tree, hold, routing, scan stitching at the top.
+
+Run P06 repeated P05 with a 4 um window cut from the centre fence at the branch point of the clock trunk,
+so that the tree's buffers, which join no group, find sites there. It met setup with +10.8 ps and no failing
+end (57,454 cells, 7,401 um2). P05 and P06 differ only in that window, which shows how far the result moves
+with a small change of placement: treat the crossbar scheduler as not closed.
