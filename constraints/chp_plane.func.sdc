@@ -58,7 +58,7 @@ set_output_delay {*}$outside -max [expr {0.5 * $period}] [get_ports irq]
 set_output_delay {*}$outside -min 0.0 [get_ports irq]
 
 # test ports
-# The scan ports carry no functional data, yet the partitions' views time their scan pins in every
+# the scan ports carry no functional data, yet the partitions' views time their scan pins in every
 # mode. In functional mode the inputs get no outside delay, so only the wire across the top counts
 # there; the shift mode gives them their budgets.
 set_input_delay {*}$outside -max 0.0 [get_ports scan_in*]
@@ -68,14 +68,14 @@ set_output_delay {*}$outside -clock_fall -max 0.0 [get_ports scan_out*]
 set_output_delay {*}$outside -clock_fall -min 0.0 [get_ports scan_out*]
 
 # resets
-# Both resets are asserted asynchronously at their synchronizers and carry no input delay. The wire
+# both resets are asserted asynchronously at their synchronizers and carry no input delay. The wire
 # to the synchronizers is bounded by one core period, and the release is timed by the
 # synchronizers' own flops, so it has no hold check.
 set_max_delay $period -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # register port crossings
-# The AHB-Lite slave and the register file meet through a four-phase handshake. Request and
+# the AHB-Lite slave and the register file meet through a four-phase handshake. Request and
 # acknowledge each pass a two-flop synchronizer, and the address, write data, read data and error
 # flag are held stable while the request is up, so these paths only need to settle within one core
 # period whatever the phase of the two clocks.

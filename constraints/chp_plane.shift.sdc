@@ -51,7 +51,7 @@ set_input_delay {*}$outside_ahb -min 0.0 $ahb_inputs
 set_output_delay {*}$outside_ahb -max [expr {0.5 * $ahb_period}] $ahb_outputs
 set_output_delay {*}$outside_ahb -min 0.0 $ahb_outputs
 
-# The crossings between the register port and the core keep their functional bound of one core
+# the crossings between the register port and the core keep their functional bound of one core
 # period in shift, where the two clocks stay asynchronous.
 set core_period 1176.0
 set ahb_request [get_cells u_ahb_slave.hs_req*]

@@ -15,7 +15,7 @@ chp_plane_EQ_REMOVE_PORTS = scan_out
 # expanded its own list by the time this file is read
 $(eval $(call flow_design,chp_plane))
 
-# The top runs on four threads, with RVT and LVT cells, the partition's views in place of the
+# the top runs on four threads, with RVT and LVT cells, the partition's views in place of the
 # register files, and the flop with asynchronous clear that its reset synchronizers need. The
 # views are read as they stand and are no prerequisite, since a prerequisite would be built with
 # these settings: build them first with chp_port-views.

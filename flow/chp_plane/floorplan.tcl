@@ -50,12 +50,12 @@ set band_top [expr {$band_bottom + $band}]
 set north_y $band_top
 set die_height [snap_up [expr {$north_y + $port_height + $strip}] $row_height]
 
-# The die is the L's bounding box, because the database holds rectangular dies only. The
+# the die is the L's bounding box, because the database holds rectangular dies only. The
 # notch over ports 3 and 4 is closed to cells, wires and straps instead.
 set notch_x [expr {$margin + 3 * $pitch}]
 set notch [list $notch_x $band_top $die_width $die_height]
 
-# The outer row along the south and north edges stays empty, so that the rails' via stacks
+# the outer row along the south and north edges stays empty, so that the rails' via stacks
 # clear the link pins.
 initialize_floorplan -site $site \
   -die_area [list 0 0 [microns $die_width] [microns $die_height]] \
@@ -80,7 +80,7 @@ for {set k 0} {$k < 8} {incr k} {
   set port_box($k) [list $x $y [expr {$x + $port_width}] [expr {$y + $port_height}]]
 }
 
-# Rows end at the notch. Under it they stop some rows short, since the M9 straps end 1 um
+# rows end at the notch. Under it they stop some rows short, since the M9 straps end 1 um
 # short of its blockage and rails above their ends would get no via stack.
 set notch_clearance [expr {$notch_rows * $row_height}]
 foreach row [$block getRows] {
@@ -96,7 +96,7 @@ foreach row [$block getRows] {
   }
 }
 
-# Rows are cut around the partitions with half a channel on each side, which clears the
+# rows are cut around the partitions with half a channel on each side, which clears the
 # channels, and a row above and below, which keeps the rails' via stacks off the partitions'
 # edges. Pieces too short for a tap are dropped.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
@@ -128,7 +128,7 @@ foreach port [$block getBTerms] {
     -pin_size [list [microns [[$tech findLayer $pin_layer] getWidth]] $pin_length]
 }
 
-# Clock, reset, register, interrupt and test pins stand along the notch's south edge, two
+# clock, reset, register, interrupt and test pins stand along the notch's south edge, two
 # tracks clear of its blockage. The core clock comes first from the west, nearest the centre
 # of the partitions' clock pins, where the tree's trunk ends.
 set names [lsort -dictionary [lmap term [$block getBTerms] { $term getName }]]

@@ -1,6 +1,6 @@
 source flow/chp_plane/setup.tcl
 
-# Static drop of the top's grid, from the bumps on M9 to the partitions' supply pins and the
+# static drop of the top's grid, from the bumps on M9 to the partitions' supply pins and the
 # band's rails, at the typical corner that FLOW_LIBS holds here.
 load_stage place_dp
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -12,7 +12,7 @@ set die [$block getDieArea]
 set supply 0.7
 
 # bumps
-# Each net's bumps stand on a 50 um grid, the two nets' grids offset by half a pitch in x and y.
+# each net's bumps stand on a 50 um grid, the two nets' grids offset by half a pitch in x and y.
 # A bump's 16 um pad feeds every strap of its net that it covers, at the points where the
 # strap lies under the pad; a bump whose pad would reach into the notch or past the die is left out.
 set bump_pitch 50.0
@@ -69,7 +69,7 @@ foreach net {VDD VSS} {
 }
 close $sources
 
-# Each partition draws its register files' power (four 128x64 at 1.2 mW, one 64x64 at 0.8 mW)
+# each partition draws its register files' power (four 128x64 at 1.2 mW, one 64x64 at 0.8 mW)
 # and its logic's, taken at the top's own power per um2 of cells over 54% of its outline less the
 # register files' 1,358 um2.
 set_power_activity -input -activity 0.1

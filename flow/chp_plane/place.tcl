@@ -49,7 +49,7 @@ if {$stage eq "place_gp"} {
     set clock_x [expr {$clock_x + ([$pin xMin] + [$pin xMax]) / 2.0 / 8}]
   }
 
-  # The link ports' buffers stand alone in the strips between the partitions and the die
+  # the link ports' buffers stand alone in the strips between the partitions and the die
   # edge; without the fence the placer spills band logic into the strips.
   set link_buffers {}
   foreach port [$block getBTerms] {
@@ -61,7 +61,7 @@ if {$stage eq "place_gp"} {
   fence strips [list [list [$die xMin] [$die yMin] [$die xMax] $south_bottom] \
     [list [$die xMin] $north_top $north_east [$die yMax]]] $link_buffers
 
-  # The serializer, arbiter, merge unit, crossbar scheduler and register file stand around the centre of the
+  # the serializer, arbiter, merge unit, crossbar scheduler and register file stand around the centre of the
   # partitions' clock pins, in a box of the band as wide as their cells need at the centre's
   # density. Left alone, the placer spreads them over the whole band.
   set centre_cells {}
@@ -72,7 +72,7 @@ if {$stage eq "place_gp"} {
     set master [$inst getMaster]
     set centre_area [expr {$centre_area + [$master getWidth] * double([$master getHeight])}]
   }
-  # The fence leaves a window at the centre itself, where the clock trunk branches and its
+  # the fence leaves a window at the centre itself, where the clock trunk branches and its
   # buffers, which join no group, must find sites.
   set half_width [expr {round($centre_area / $centre_density / ($band_top - $band_bottom) / 2)}]
   set half_window [expr {round($clock_window * [$block getDbUnitsPerMicron] / 2)}]
@@ -80,7 +80,7 @@ if {$stage eq "place_gp"} {
   fence centre [list [list [expr {$x - $half_width - $half_window}] $band_bottom [expr {$x - $half_window}] $band_top] \
     [list [expr {$x + $half_window}] $band_bottom [expr {$x + $half_width + $half_window}] $band_top]] $centre_cells
 
-  # Each partition's FWD registers and its crossbar output registers stand in the band along
+  # each partition's FWD registers and its crossbar output registers stand in the band along
   # its crossbar edge. The placer would otherwise gather the eight output multiplexers into one
   # crossbar east of the centre. An output register's destination is its bit's share of the
   # flattened array.
