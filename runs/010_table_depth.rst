@@ -26,7 +26,21 @@ Depth 32 lands 6,900 cells under 193,000 and depth 40 lands 10,200 over, so the 
 tree, hold repair and the top's port buffers will add cells to every level, which moves the total toward 193,000,
 not away from it.
 
-The throughput run agrees with the choice: at 32 entries and a snoop turnaround of 8 cycles the workload prints
-``request_cycles`` 1.000 with a peak occupancy of 29 entries.
+The throughput run sets a floor above the plan's 24. An entry stays busy longer than the plan's 12 + d cycles,
+because the request path takes 8 cycles and the response path 7 (plan 7 and 6) and completion adds the requester's
+done. The workload run (snoop turnaround d = 8) was repeated on copies of the RTL at lower depths:
+
+====== ================== ================
+Depth  ``request_cycles`` Peak occupancy
+====== ================== ================
+24     1.068              24 (full)
+28     1.002              27
+32     1.000              29
+====== ================== ================
+
+Depths 24 and 28 miss the specification's limit of 1.0, so 32 is both the smallest depth that meets it and the
+one nearest the planned total. The first placement of the top (run P06) grew it from 33,082 synthesized cells to
+57,454, mostly port buffers in the strips and repeaters on the wires that cross the band. That puts the placed
+total near 217,000 at depth 32, over the plan, and no depth that meets the request rate comes nearer.
 
 Not run: placement at depths other than 32, and the top with real partition views.
