@@ -13,6 +13,9 @@ Run   RTL          Stage      WNS ps    TNS ps    Hold ps   Overflow  DRC       
 002   d183c0f      place_dp   +101.3    0         n/a       0.099     not routed 4,007.4 (002_port_placement.rst)
 003   ff3e72a      place_dp   +140.9    0         n/a       0.100     not routed 4,039.0
 004   ff3e72a      early      n/a       n/a       n/a       n/a       n/a        sdc port entries missing (004_port_early_signoff.rst)
+005   7dc7718      cts        +82.4     0         +9.8      n/a       not routed 4,226.6
+005   7dc7718      route      +89.5     0         +9.0      0         0          4,263.9 (005_port_route_signoff.rst)
+005   7dc7718      sign-off   +89.5     0         +8.3      n/a       0          4,263.9, gatesim and structure fail
 010   0a6093b      synthesis  n/a       n/a       n/a       n/a       n/a        TABLE_DEPTH 32 chosen from 24/32/40/48 (010_table_depth.rst)
 P01   wt           pdn        n/a       n/a       n/a       n/a       n/a        plane, stand-in partitions; drop 68% to 1.0% (P01_plane_grid.rst)
 P02   wt           place_dp   +13.5     0         n/a       0.099     not routed 5,506.9 plane, no fences (P02_plane_fences.rst)

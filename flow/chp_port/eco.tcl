@@ -55,9 +55,11 @@ if {[string trim $electrical] ne ""} {
 }
 
 if {![llength $failing]} {
+  # a copy keeps the routed files' time, which make would take as older than this stage's key
   puts "eco: nothing to repair, the routed database is copied"
   foreach kind {odb def v} {
     file copy -force $build/route.$kind $build/eco.$kind
+    file mtime $build/eco.$kind [clock seconds]
   }
   report_stage eco
 } else {
