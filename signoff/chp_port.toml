@@ -64,6 +64,17 @@ sdc = ["constraints/chp_port.func.sdc"]
 name = "shift"
 sdc = ["constraints/chp_port.shift.sdc"]
 
+# scan lockup latches, one at each chain's end
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the scan outputs, added in the layout flow so that the next partition's chain captures a stable bit"
+
+[[allow]]
+what = "unread_input"
+names = ["fwd_txn[5]", "mrsp_txn[5]", "xout_ctl[12]", "xout_ctl[13]", "xout_ctl[14]", "lnk_rx_dat_ctl[12]", "lnk_rx_dat_ctl[13]", "lnk_rx_dat_ctl[14]", "lnk_rx_req_data[52]", "lnk_rx_req_data[53]", "lnk_rx_req_data[54]", "lnk_rx_req_data[55]", "lnk_rx_req_data[56]", "lnk_rx_req_data[57]", "lnk_rx_req_data[58]", "lnk_rx_req_data[59]", "lnk_rx_req_data[60]", "lnk_rx_req_data[61]", "lnk_rx_req_data[62]", "lnk_rx_req_data[63]", "lnk_rx_rsp_data[10]", "lnk_rx_rsp_data[11]", "lnk_rx_rsp_data[12]", "lnk_rx_rsp_data[13]", "lnk_rx_rsp_data[14]", "lnk_rx_rsp_data[15]", "lnk_rx_rsp_data[16]", "lnk_rx_rsp_data[17]", "lnk_rx_rsp_data[18]", "lnk_rx_rsp_data[19]", "lnk_rx_rsp_data[20]", "lnk_rx_rsp_data[21]", "lnk_rx_rsp_data[22]", "lnk_rx_rsp_data[23]"]
+reason = "reserved link fields, the half and beat fields that the fixed beat order makes redundant, and the top bit of numbers that the top never sends at or above TABLE_DEPTH"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
