@@ -54,6 +54,7 @@
   "bench": {
     "top": "chp_tb",
     "files": [
+      "tb/chp_ref_pkg.sv",
       "tb/chp_tb.sv"
     ],
     "inc": [],
@@ -77,6 +78,7 @@
   "spec": "doc/interface.rst",
   "model": "tb/chp_ref_pkg.sv",
   "macros": [
+    "chp_port",
     "fakeregfile_128x64",
     "fakeregfile_64x64"
   ],

@@ -42,6 +42,7 @@
       "rtl/chp_ahb_slave.sv",
       "rtl/chp_csr.sv",
       "rtl/chp_plane.sv",
+      "tb/chp_ref_pkg.sv",
       "tb/chp_tb.sv"
     ],
     "inc": [],
