@@ -59,12 +59,12 @@ set_output_delay {*}$outside -min 0.0 [get_ports irq]
 
 # test ports
 # the scan ports carry no functional data, yet the partitions' views time their scan pins in every
-# mode. In functional mode the inputs get no outside delay, so only the wire across the top counts
-# there; the shift mode gives them their budgets.
-set_input_delay {*}$outside -max 0.0 [get_ports scan_in*]
+# mode, so in functional mode they get half a period like the interrupt; the shift mode gives them
+# their budgets
+set_input_delay {*}$outside -max [expr {0.5 * $period}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 # the partitions' chains end on lockup latches that open on the falling edge, so scan_out counts from that edge
-set_output_delay {*}$outside -clock_fall -max 0.0 [get_ports scan_out*]
+set_output_delay {*}$outside -clock_fall -max [expr {0.5 * $period}] [get_ports scan_out*]
 set_output_delay {*}$outside -clock_fall -min 0.0 [get_ports scan_out*]
 
 # resets
@@ -87,6 +87,10 @@ set_max_delay $period -ignore_clock_latency -from $ahb_request -to $request_sync
 set_false_path -hold -from $ahb_request -to $request_sync
 set_max_delay $period -ignore_clock_latency -from $core_acknowledge -to $acknowledge_sync
 set_false_path -hold -from $core_acknowledge -to $acknowledge_sync
-set held_buses [get_cells {u_ahb_slave.hs_addr* u_ahb_slave.hs_write* u_ahb_slave.hs_wdata* u_csr.hs_rdata* u_csr.hs_error*}]
-set_max_delay $period -ignore_clock_latency -from $held_buses
-set_false_path -hold -from $held_buses
+# the held buses are bounded only where they cross, so their paths inside their own clock stay timed
+set ahb_held [get_cells {u_ahb_slave.hs_addr* u_ahb_slave.hs_write* u_ahb_slave.hs_wdata*}]
+set core_held [get_cells {u_csr.hs_rdata* u_csr.hs_error*}]
+set_max_delay $period -ignore_clock_latency -from $ahb_held -to [get_clocks core_clk]
+set_false_path -hold -from $ahb_held -to [get_clocks core_clk]
+set_max_delay $period -ignore_clock_latency -from $core_held -to [get_clocks ahb_clk]
+set_false_path -hold -from $core_held -to [get_clocks ahb_clk]

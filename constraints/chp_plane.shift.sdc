@@ -62,6 +62,10 @@ set_max_delay $core_period -ignore_clock_latency -from $ahb_request -to $request
 set_false_path -hold -from $ahb_request -to $request_sync
 set_max_delay $core_period -ignore_clock_latency -from $core_acknowledge -to $acknowledge_sync
 set_false_path -hold -from $core_acknowledge -to $acknowledge_sync
-set held_buses [get_cells {u_ahb_slave.hs_addr* u_ahb_slave.hs_write* u_ahb_slave.hs_wdata* u_csr.hs_rdata* u_csr.hs_error*}]
-set_max_delay $core_period -ignore_clock_latency -from $held_buses
-set_false_path -hold -from $held_buses
+# the held buses are bounded only where they cross, so their paths inside their own clock stay timed
+set ahb_held [get_cells {u_ahb_slave.hs_addr* u_ahb_slave.hs_write* u_ahb_slave.hs_wdata*}]
+set core_held [get_cells {u_csr.hs_rdata* u_csr.hs_error*}]
+set_max_delay $core_period -ignore_clock_latency -from $ahb_held -to [get_clocks core_clk]
+set_false_path -hold -from $ahb_held -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $core_held -to [get_clocks ahb_clk]
+set_false_path -hold -from $core_held -to [get_clocks ahb_clk]

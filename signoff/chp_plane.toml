@@ -7,6 +7,54 @@ synth = "build/chp_plane/synth/chp_plane.v"
 def = "build/chp_plane/final/chp_plane.def"
 gds = "build/chp_plane/final/chp_plane.gds"
 
+# drivers and loads beside the locked budgets
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ahb_clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "lnk*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "ahb_h*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# the interrupt goes to the service controller beside the notch, half a period away
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 0.588]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# scan ports are held by scan_en and test_mode in the functional mode
+[[timing.port]]
+name = "scan*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "chp_port"
 lef = "build/chp_port/views/chp_port.lef"
