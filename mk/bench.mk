@@ -38,7 +38,7 @@ define bench_run
 	case "$(1)" in *:*) args="$$args +seed=$$(echo $(1) | cut -d: -f2)";; esac; \
 	start=$$(date +%s.%N); \
 	$(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
-	took=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	took=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	if grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -1 | grep -qx 'BENCH PASS' \
 	   && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then \
 	  printf 'PASS  %-12s %6.1f s\n' "$$name" "$$took"; \
