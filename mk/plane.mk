@@ -23,6 +23,7 @@ PLANE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/as
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLANE_PORT_LEF)
 $(BUILD)/chp_plane/%: THREADS = 4
 $(BUILD)/chp_plane/%: MACRO_LIBS = $(PLANE_PORT_LIB)
+$(BUILD)/chp_plane/%: FAST_MACRO_LIBS = $(PLANE_PORT_VIEWS)/chp_port_fast.lib
 $(BUILD)/chp_plane/%: CELL_LIBS := $(CELL_LIBS) $(subst _RVT_,_LVT_,$(CELL_LIBS))
 $(BUILD)/chp_plane/%: FLOW_LEFS = $(PLANE_LEFS)
 $(BUILD)/chp_plane/%: SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*

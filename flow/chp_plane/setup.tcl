@@ -35,3 +35,27 @@ set centre_density 0.5
 set clock_window 4.0
 set port_rows 8
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
+
+# clock tree
+# the H-tree runs on M6 and M7 between INVx11 stages, whose input matches the partition's clock pin
+# (5.9 against 6.2 fF), in branch hops of at most 52 um and trunk hops of at most 80 um. The top's
+# tap stands 14 rows above the centre of the partitions' taps, in the fence's window.
+set htree_layers M6-M7
+set htree_inverter INVx11_ASAP7_75t_R
+set htree_root_buffer BUFx12_ASAP7_75t_R
+# the trunk's last stage drives the nine branch inverters at the centre
+set htree_centre_inverter CKINVDCx20_ASAP7_75t_R
+set htree_hop 52.0
+set trunk_hop 80.0
+set top_tap_rows 14
+set clock_wire_layer M6
+# the top's tree spans the band, 514 um, and takes strong buffers to stay near the partition's
+# insertion (320 against 390 ps with BUFx4 and BUFx8 at the slow corner). A limit of 45 ps lets it
+# balance the clock gates' branches without stretching the rest.
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_buffers {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_skew_limit 45.0
+# the top's registers wait behind its tap for the partition's own insertion, in steps of one buffer
+set clock_padding_buffer BUFx4_ASAP7_75t_R
+set clock_padding_step 15.0
+set hold_margin 10.0

@@ -1,0 +1,502 @@
+source flow/chp_plane/setup.tcl
+
+load_stage place_dp
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $htree_layers
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set row_um [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set htree_cells {}
+set htree_nets {}
+
+proc centre_of {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# the nearest free site to a point in um, off the cells that are already fixed, with the row's
+# orientation and the fence that holds it whole, if any. A site across a fence's edge, or in two
+# fences at once, is no site.
+proc free_site {master point} {
+  global block dbu rows fixed_boxes fences
+  lassign $point x y
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set want_x [expr {round($x * $dbu - $width / 2.0)}]
+  set want_y [expr {round($y * $dbu - $height / 2.0)}]
+  set candidates {}
+  foreach row $rows {
+    lassign $row row_y row_left row_right orient
+    set shift_y [expr {abs($row_y - $want_y)}]
+    if {$shift_y > 12 * $height} continue
+    for {set step -40} {$step <= 40} {incr step} {
+      set origin_x [expr {$row_left + (($want_x - $row_left) / $site + $step) * $site}]
+      if {$origin_x < $row_left || $origin_x + $width > $row_right} continue
+      lappend candidates [list [expr {$shift_y + abs($origin_x - $want_x)}] $origin_x $row_y $orient]
+    }
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate cost origin_x origin_y orient
+    set right [expr {$origin_x + $width}]
+    set top [expr {$origin_y + $height}]
+    set free 1
+    foreach box $fixed_boxes {
+      lassign $box left bottom box_right box_top
+      if {$origin_x < $box_right && $left < $right && $origin_y < $box_top && $bottom < $top} {
+        set free 0
+        break
+      }
+    }
+    set holders {}
+    foreach fence $fences {
+      lassign $fence name left bottom box_right box_top
+      if {$origin_x >= $box_right || $right <= $left || $origin_y >= $box_top || $top <= $bottom} continue
+      if {$origin_x < $left || $right > $box_right || $origin_y < $bottom || $top > $box_top} { set free 0 }
+      lappend holders $name
+    }
+    if {$free && [llength [lsort -unique $holders]] <= 1} {
+      return [list $origin_x $origin_y $orient [lindex $holders 0]]
+    }
+  }
+  error "clock: no free site near $point"
+}
+
+# a cell of the tree at the free site nearest a point in um, fixed there, so that legalising moves
+# the other cells around it
+proc htree_cell {name master point} {
+  global block htree_cells fixed_boxes
+  set master [[ord::get_db] findMaster $master]
+  lassign [free_site $master $point] origin_x origin_y orient fence
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $origin_x $origin_y
+  $inst setPlacementStatus FIRM
+  lappend fixed_boxes [list $origin_x $origin_y [expr {$origin_x + [$master getWidth]}] [expr {$origin_y + [$master getHeight]}]]
+  if {$fence ne ""} {
+    [$block findGroup $fence] addInst $inst
+  }
+  lappend htree_cells $inst
+  return $inst
+}
+
+proc htree_net {name driver loads} {
+  global block htree_nets
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  foreach load $loads {
+    $load connect $net
+  }
+  lappend htree_nets $net
+  return $net
+}
+
+# the point at a distance along a path
+proc along {points arc} {
+  set done 0.0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    set piece [distance $a $b]
+    if {$done + $piece >= $arc || $b eq [lindex $points end]} {
+      set share [expr {$piece > 0 ? ($arc - $done) / $piece : 0.0}]
+      return [list [expr {[lindex $a 0] + $share * ([lindex $b 0] - [lindex $a 0])}] [expr {[lindex $a 1] + $share * ([lindex $b 1] - [lindex $a 1])}]]
+    }
+    set done [expr {$done + $piece}]
+  }
+}
+
+# the point one step from a point toward another
+proc toward {from to step} {
+  set gap [distance $from $to]
+  if {$gap < 1e-9} {
+    set to [list [expr {[lindex $from 0] + 1e-3}] [lindex $from 1]]
+    set gap 1e-3
+  }
+  list [expr {[lindex $from 0] + $step * ([lindex $to 0] - [lindex $from 0]) / $gap}] \
+    [expr {[lindex $from 1] + $step * ([lindex $to 1] - [lindex $from 1]) / $gap}]
+}
+
+proc clamp {point box} {
+  lassign $box left bottom right top
+  list [expr {min(max([lindex $point 0], $left), $right)}] [expr {min(max([lindex $point 1], $bottom), $top)}]
+}
+
+# the points between start and end of a branch of the given hops, each hop exactly length/hops long
+# by Manhattan distance, so that every branch has the same wire and the same stages. The chain is
+# pulled taut between its ends from several first guesses, folds along the band and zigzags across
+# it, with every point kept in the box; of the chains that close, the one with the least travel
+# across the band wins.
+proc htree_hops {start end length hops box} {
+  lassign $start x0 y0
+  lassign $end x1 y1
+  set step [expr {double($length) / $hops}]
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set direction [expr {$dx < 0 ? -1 : 1}]
+  set best {}
+  set best_travel Inf
+  set guesses {}
+  foreach shape {away beyond} {
+    foreach level [list $y0 [expr {($y0 + $y1) / 2}] [lindex $box 1] [lindex $box 3]] {
+      if {$shape eq "away"} {
+        set reach [expr {($length - abs($dx) - abs($level - $y0) - abs($y1 - $level)) / 2}]
+        set turn [expr {$x0 - $direction * $reach}]
+      } else {
+        set reach [expr {($length + abs($dx) - abs($level - $y0) - abs($y1 - $level)) / 2}]
+        set turn [expr {$x0 + $direction * $reach}]
+      }
+      if {$reach < 0} continue
+      set path [list $start [list $x0 $level] [list $turn $level] [list $x1 $level] $end]
+      set points {}
+      for {set i 1} {$i < $hops} {incr i} { lappend points [clamp [along $path [expr {$i * $step}]] $box] }
+      lappend guesses $points
+    }
+  }
+  # random starts find the zigzags across the band that the two shapes miss
+  expr {srand(1)}
+  lassign $box left bottom right top
+  for {set guess 0} {$guess < 60} {incr guess} {
+    set points {}
+    for {set i 1} {$i < $hops} {incr i} {
+      set x [expr {$x0 + ($x1 - $x0) * $i / $hops + (rand() - 0.5) * 2 * $step}]
+      lappend points [clamp [list $x [expr {$bottom + rand() * ($top - $bottom)}]] $box]
+    }
+    lappend guesses $points
+  }
+  foreach points $guesses {
+    for {set round 0} {$round < 2000} {incr round} {
+      set next $end
+      for {set i [expr {$hops - 2}]} {$i >= 0} {incr i -1} {
+        set next [clamp [toward $next [lindex $points $i] $step] $box]
+        lset points $i $next
+      }
+      set previous $start
+      for {set i 0} {$i < $hops - 1} {incr i} {
+        set previous [clamp [toward $previous [lindex $points $i] $step] $box]
+        lset points $i $previous
+      }
+      set error [expr {abs([distance [lindex $points end] $end] - $step)}]
+      if {$error < 1e-4} break
+    }
+    set chain [list $start {*}$points $end]
+    set worst 0.0
+    set travel 0.0
+    foreach a [lrange $chain 0 end-1] b [lrange $chain 1 end] {
+      set worst [expr {max($worst, abs([distance $a $b] - $step))}]
+      set travel [expr {$travel + abs([lindex $b 1] - [lindex $a 1])}]
+    }
+    if {$worst < 1e-3 && $travel < $best_travel} {
+      set best $points
+      set best_travel $travel
+    }
+  }
+  if {![llength $best]} {
+    error "clock: no branch of $hops hops of [format %.1f $step] um from $start to $end inside the band"
+  }
+  return $best
+}
+
+# midway between the early and late rising arrival at a pin, at one corner
+proc mid_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 2 $pin }
+  if {![regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    error "clock: no arrival of core_clk at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# the partition's own insertion at a corner, midway between its view's shortest and longest clock
+# tree path, at the slew that the tap sees
+proc partition_insertion {corner slew} {
+  foreach lib $::env(FLOW_LIBS_$corner) {
+    if {[string match *$::partition_master* [file tail $lib]]} { set file $lib }
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set pin [string first "pin(\"core_clk\")" $text]
+  set times {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind;" $text $pin]
+    regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values
+    set table [string first "lu_table_template($template)" $text]
+    regexp -start $table {index_1\("([^"]+)"\)} $text -> index
+    set index [split $index ,]
+    set values [split $values ,]
+    set time [lindex $values end]
+    for {set i 1} {$i < [llength $index]} {incr i} {
+      if {$slew <= [lindex $index $i]} {
+        set low [lindex $index [expr {$i - 1}]]
+        set high [lindex $index $i]
+        set share [expr {max(0.0, ($slew - $low) / ($high - $low))}]
+        set time [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
+        break
+      }
+    }
+    lappend times $time
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+}
+
+# the top's own trees first, balanced behind the clock gates as a whole, with the partitions off the
+# clock net. The H-tree then drives the tree's root from the top's tap.
+set clock_net [[$block findBTerm core_clk] getNet]
+set partition_pins {}
+foreach macro [block_instances u_port*] {
+  set pin [$macro findITerm core_clk]
+  lappend partition_pins $pin
+  $pin disconnect
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_limit
+set top_roots [lmap iterm [$clock_net getITerms] { $iterm getInst }]
+foreach pin $partition_pins {
+  $pin connect $clock_net
+}
+
+# taps by query: each partition's core_clk pin, and the top's tap at the centre of the partitions' taps
+set taps {}
+set sum_x 0.0
+set sum_y 0.0
+foreach macro [block_instances u_port*] {
+  set pin [$macro findITerm core_clk]
+  dict set taps [$macro getName] [centre_of [$pin getBBox]]
+  lassign [dict get $taps [$macro getName]] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set centre [list [expr {$sum_x / [dict size $taps]}] [expr {$sum_y / [dict size $taps]}]]
+lassign $centre centre_x centre_y
+dict set taps top [list $centre_x [expr {$centre_y + $top_tap_rows * $row_um}]]
+
+# the band between the rows, where every buffer of the tree stands
+set band_bottom 0
+set band_top Inf
+foreach macro [block_instances u_port*] {
+  set box [$macro getBBox]
+  if {[$macro getOrient] eq "R0"} {
+    set band_bottom [expr {max($band_bottom, [$box yMax] / double($dbu))}]
+  } else {
+    set band_top [expr {min($band_top, [$box yMin] / double($dbu))}]
+  }
+}
+set die [$block getDieArea]
+set band [list [expr {[$die xMin] / double($dbu) + 2.0}] [expr {$band_bottom + 2 * $row_um}] \
+  [expr {[$die xMax] / double($dbu) - 2.0}] [expr {$band_top - $notch_rows * $row_um}]]
+
+# the branch buffers stand in a column at the centre, in the fence's window
+set branches [dict keys $taps]
+set starts {}
+set index 0
+foreach branch $branches {
+  dict set starts $branch [list $centre_x [expr {$centre_y + 2 * ($index - ([llength $branches] - 1) / 2.0) * $row_um}]]
+  incr index
+}
+set length 0.0
+dict for {branch start} $starts {
+  set length [expr {max($length, [distance $start [dict get $taps $branch]])}]
+}
+set hops [expr {int(ceil($length / $htree_hop))}]
+puts [format "clock: centre of the taps (%.2f, %.2f) um, longest branch %.1f um, %d hops of %.1f um" \
+  $centre_x $centre_y $length $hops [expr {$length / $hops}]]
+
+# rows and fixed cells, for the tree's own sites
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+}
+set fences {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend fences [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# the port's net keeps the pin alone: partitions go to their branches, the tree's root to the top's tap
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+}
+
+# trunk: a cell under the pin, then hops down to the centre line and west along it to the column.
+# Every stage but the root inverts, so the root is a buffer where the count of stages to a tap is odd.
+set pin_point [centre_of [[$block findBTerm core_clk] getBBox]]
+lassign $pin_point pin_x pin_y
+set root_point [list $pin_x [lindex $band 3]]
+set trunk_length [distance $root_point $centre]
+set trunk_hops [expr {int(ceil($trunk_length / $trunk_hop))}]
+set root_master [expr {($trunk_hops + $hops) % 2 ? $htree_root_buffer : $htree_inverter}]
+if {$trunk_hops == 1 && $root_master eq $htree_inverter} { set root_master $htree_centre_inverter }
+set root [htree_cell clk_htree_root $root_master $root_point]
+[$root findITerm A] connect $clock_net
+set driver $root
+set drop [expr {[lindex $root_point 1] - $centre_y}]
+for {set i 1} {$i < $trunk_hops} {incr i} {
+  set run [expr {$trunk_length * $i / $trunk_hops}]
+  if {$run <= $drop} {
+    set point [list $pin_x [expr {[lindex $root_point 1] - $run}]]
+  } else {
+    set point [list [expr {$pin_x - ($run - $drop)}] $centre_y]
+  }
+  set master [expr {$i == $trunk_hops - 1 ? $htree_centre_inverter : $htree_inverter}]
+  set cell [htree_cell clk_htree_trunk_$i $master $point]
+  htree_net clk_htree_trunk_$i $driver [list [$cell findITerm A]]
+  set driver $cell
+}
+
+# branches, each from its cell in the column through the same hops to its tap. The top's tap is an
+# inverter of the same input as a partition's clock pin, so that every last hop carries the same load.
+set branch_inputs {}
+foreach branch $branches {
+  set first [htree_cell clk_htree_${branch}_0 $htree_inverter [dict get $starts $branch]]
+  lappend branch_inputs [$first findITerm A]
+  set previous $first
+  set stage 1
+  foreach point [htree_hops [dict get $starts $branch] [dict get $taps $branch] $length $hops $band] {
+    set cell [htree_cell clk_htree_${branch}_$stage $htree_inverter $point]
+    htree_net clk_htree_${branch}_$stage $previous [list [$cell findITerm A]]
+    set previous $cell
+    incr stage
+  }
+  if {$branch eq "top"} {
+    set top_tap [htree_cell clk_top_tap $htree_inverter [dict get $taps top]]
+    htree_net clk_htree_${branch}_$stage $previous [list [$top_tap findITerm A]]
+  } else {
+    htree_net clk_htree_${branch}_$stage $previous [list [[$block findInst $branch] findITerm core_clk]]
+  }
+}
+htree_net clk_htree_centre $driver $branch_inputs
+
+# the top's tree starts behind its tap with a second inverter, which restores the clock's sense
+set restore [htree_cell clk_top_restore $htree_inverter [list [expr {$centre_x + 2.0}] [lindex [dict get $taps top] 1]]]
+htree_net clk_top_inverted $top_tap [list [$restore findITerm A]]
+set top_net [odb::dbNet_create $block clk_top]
+$top_net setSigType CLOCK
+[$restore findITerm Y] connect $top_net
+foreach inst $top_roots {
+  [$inst findITerm A] connect $top_net
+}
+
+# the other cells give way to the tree
+detailed_placement
+check_placement -verbose
+set ndr_layers [string map {- :} $htree_layers]
+create_ndr -name htree -width [list $ndr_layers *2] -spacing [list $ndr_layers *2]
+foreach net $htree_nets {
+  assign_ndr -ndr htree -net [$net getName]
+}
+global_connect
+puts "clock: [llength $htree_cells] cells and [llength $htree_nets] nets in the H-tree"
+
+estimate_parasitics -placement
+
+# mean rising arrival at the top's registers of core_clk, at one corner
+proc top_mean {corner} {
+  set macros [lmap inst [block_instances] { $inst getName }]
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock"] {
+    if {[get_full_name [get_cells -of_objects $pin]] in $macros} continue
+    with_output_to_variable text { report_arrival -scene $corner -digits 2 $pin }
+    if {[regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+      set sum [expr {$sum + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# the partitions' registers sit the partition's own insertion behind their taps
+proc partition_mean {corner} {
+  set sum 0.0
+  foreach macro [block_instances u_port*] {
+    set pin [$macro getName]/core_clk
+    set slew [get_property [get_pins $pin] [expr {$corner eq "slow" ? "slew_max" : "slew_min"}]]
+    set sum [expr {$sum + [mid_arrival $pin $corner] + [partition_insertion $corner $slew]}]
+  }
+  return [expr {$sum / [llength [block_instances u_port*]]}]
+}
+
+# the top's registers wait behind the restoring inverter, one delay buffer at a time, until their
+# mean meets the partitions' registers
+set padding 0
+set tail $restore
+while 1 {
+  set gap [expr {[partition_mean slow] - [top_mean slow]}]
+  puts [format "clock: top registers %+.1f ps from the partitions' at the slow corner behind %d delay buffers" [expr {-$gap}] $padding]
+  if {$gap < $clock_padding_step / 2} break
+  incr padding
+  set delay [htree_cell clk_top_delay_$padding $clock_padding_buffer [list [expr {$centre_x + 2.0 + 1.5 * $padding}] [lindex [dict get $taps top] 1]]]
+  set loads [$top_net getITerms]
+  set inner [odb::dbNet_create $block clk_top_delay_$padding]
+  $inner setSigType CLOCK
+  [$tail findITerm Y] disconnect
+  [$tail findITerm Y] connect $inner
+  [$delay findITerm A] connect $inner
+  [$delay findITerm Y] connect $top_net
+  set tail $delay
+  global_connect
+  estimate_parasitics -placement
+}
+
+# repair leaves the tree above the top's own alone
+set_dont_touch [lmap inst $htree_cells { get_cells [$inst getName] }]
+set_dont_touch [lmap net $htree_nets { get_nets [$net getName] }]
+
+# tap report at both corners
+proc report_taps {file} {
+  global taps
+  set out [open $file w]
+  foreach corner [flow_corners] {
+    set times {}
+    foreach branch [lsort [dict keys $taps]] {
+      set pin [expr {$branch eq "top" ? "clk_top_tap/A" : "$branch/core_clk"}]
+      set time [mid_arrival $pin $corner]
+      lappend times $time
+      puts $out [format "%-6s %-8s %-16s %.1f ps" $corner $branch $pin $time]
+    }
+    set least [tcl::mathfunc::min {*}$times]
+    set most [tcl::mathfunc::max {*}$times]
+    puts $out [format "%-6s taps %d  %.1f to %.1f ps  spread %.1f ps  target 20.0 ps" $corner [llength $times] $least $most [expr {$most - $least}]]
+    puts $out [format "%-6s top registers mean %.1f ps, partitions' registers mean %.1f ps" $corner \
+      [top_mean $corner] [partition_mean $corner]]
+  }
+  close $out
+}
+report_taps $build/reports/cts.taps.rpt
+puts [exec cat $build/reports/cts.taps.rpt]
+
+# port budgets follow the built tree
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# setup, then hold at both corners
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_taps $build/reports/cts.taps.rpt
+report_clock_skew > $build/reports/cts.skew.rpt
+foreach corner [flow_corners] {
+  report_clock_skew -scene $corner >> $build/reports/cts.skew.rpt
+  report_clock_latency -scene $corner >> $build/reports/cts.skew.rpt
+}
+report_stage cts
+save_stage cts
