@@ -498,8 +498,9 @@ Where requests meet
        ``CNT_REQUESTS``, not in ``CNT_WAITERS``).
    * - The same, with waiters
      - The head waiter is woken and inherits the number. The new request
-       joins the tail. Requests that arrive while a wake is in flight also
-       join the tail.
+       joins the tail, and with exactly one waiter it becomes the whole
+       list. Requests that arrive while a wake is in flight also join the
+       tail.
    * - Several waiters on one line, from several ports
      - They are woken one at a time in admission order, each only after
        the transaction before it has completed.

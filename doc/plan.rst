@@ -143,6 +143,17 @@ the tail. When an entry completes with an empty list in the cycle in which
 a new request to its line is searched, the new request takes the entry
 over directly.
 
+The completion must see the list as that cycle's append leaves it. When an
+entry completes with exactly one waiter in the cycle in which a new request
+to its line is searched, the waiter is woken and the new request becomes
+the whole list (head and tail), with no link sent. A serializer that decided
+both from the registered entry would link the new request behind a waiter
+that is woken as the last one, and the new request would never be woken.
+The pipeline model found this case (doc/models.rst).
+
+Every port returns a wake exactly two cycles after it captures the wake
+command, so the serializer takes the eight wake buses into one register.
+
 Sizing
 ------
 
@@ -175,6 +186,11 @@ per cycle, 12 + d entries are busy on average, so the depth must be at
 least 12 + d plus a few entries of margin. The throughput run's sockets
 answer with d = 8, which sets the floor at 24. At d = 16 and depth 24 the
 rate would be 28/24 = 1.17 cycles per request.
+
+As built, the request path takes 8 cycles and the response path 7, one
+more each than planned, and an entry stays busy for about 14 + d cycles. The
+workload run measured a floor above 24 for d = 8: 1.068 cycles per request
+at depth 24, 1.002 at 28 and 1.000 at 32 (run 010).
 
 The depth is set once, in ``chp_pkg``, after the first synthesis, to the
 value between the floor and 48 that brings the placed total nearest
@@ -343,6 +359,12 @@ macros:
 A pair of 128x64 macros stands 67.2 um tall, so the store (28 um) does not
 fit in the same column (95.2 um without halos). The partition size is set
 from the first synthesis.
+
+The first synthesis (run 001) gave 18,631 cells and 3,382 um2, and the scan
+swap adds 542 um2, so the outline that holds the scan netlist and its taps
+at 54% is 98.82 x 98.82 um. With that partition the die's bounding box is
+514.4 x 232.2 um (119,445 um2), the band 30.24 um, the channels 4.0 um and
+the strips 2.16 um, and the notch spans (310.6, 131.2) to (514.4, 232.2) um.
 
 Placement of the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
