@@ -149,7 +149,7 @@ to its line is searched, the waiter is woken and the new request becomes
 the whole list (head and tail), with no link sent. A serializer that decided
 both from the registered entry would link the new request behind a waiter
 that is woken as the last one, and the new request would never be woken.
-The pipeline model found this case (doc/models.rst).
+The pipeline model found this case (see the protocol models).
 
 Every port returns a wake exactly two cycles after it captures the wake
 command, so the serializer takes the eight wake buses into one register.
