@@ -1,0 +1,120 @@
+CHECKS_DIR = $(BUILD)/checks
+PORT_SIGNOFF = $(BUILD)/signoff/chp_port
+PLANE_SIGNOFF = $(BUILD)/signoff/chp_plane
+CHECK_CORNERS = SS FF
+
+.PHONY: checks checks-cases check-flat-timing check-clock-tree
+
+checks: check-flat-timing check-clock-tree
+checks-cases:
+
+# sequential libraries whose clock gates pass a clock whatever their enables, so that the timer
+# traces gated registers in every mode
+CHECK_SEQ_LIBS = $(foreach corner,$(CHECK_CORNERS),$(foreach flavor,RVT LVT SLVT,\
+  $(CHECKS_DIR)/liberty/asap7sc7p5t_SEQ_$(flavor)_$(corner)_nldm_220123.lib))
+$(CHECKS_DIR)/liberty/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+
+# flat session of both levels at SS and FF, read by the timing and clock checks. Its inputs are
+# named as files, never as the flow's targets, so that a check never starts a layout run.
+FLAT_INPUTS = $(wildcard $(PORT_SIGNOFF)/layout/final.v $(PORT_SIGNOFF)/parasitics/*.spef \
+  $(PLANE_SIGNOFF)/layout/final.v $(PLANE_SIGNOFF)/parasitics/*.spef \
+  $(foreach stage,place_gp place_dp cts grt route final/chp_plane,$(BUILD)/chp_plane/$(stage).v))
+$(CHECKS_DIR)/flat/done: $(FLAT_INPUTS) $(CHECK_SEQ_LIBS) scripts/flat_timing.sh scripts/flat_timing.tcl $(chp_plane_SDC)
+	@rm -f $@
+	sh scripts/flat_timing.sh $(CHECKS_DIR)/flat $(PORT_SIGNOFF) $(PLANE_SIGNOFF) $(BUILD)/chp_plane $(CHECKS_DIR)/liberty
+	@touch $@
+
+check-flat-timing: $(CHECKS_DIR)/flat/done
+	python3 scripts/check_flat_timing.py --figures $(CHECKS_DIR)/flat --partial $(CHECKS_DIR)/flat/partial
+
+check-clock-tree: $(CHECKS_DIR)/flat/done
+	python3 scripts/check_clock_tree.py --figures $(CHECKS_DIR)/flat --partial $(CHECKS_DIR)/flat/partial
+
+# layouts: the partition's final one, and the top's final one or else its latest stage, which
+# stands in with a note that fails the check
+CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+PORT_FINAL_DEF = $(BUILD)/chp_port/final/chp_port.def
+top_layout = top=""; for stage in final/chp_plane route grt cts place_dp; do \
+  if [ -f $(BUILD)/chp_plane/$$stage.def ]; then top=$(BUILD)/chp_plane/$$stage.def; break; fi; done; \
+  [ -n "$$top" ] || { echo "FAIL: the top has no layout in $(BUILD)/chp_plane"; exit 1; }; \
+  partial=""; [ $$top = $(BUILD)/chp_plane/final/chp_plane.def ] || partial="the top's final layout is missing, so $$top stands in"; \
+  echo "top layout: $$top"
+top_layout_args = --top-def $$top --partial "$$partial"
+
+.PHONY: check-channels check-slvt check-hold-buffers
+checks: check-channels check-slvt check-hold-buffers
+
+check-channels:
+	@$(top_layout); python3 scripts/check_channels.py --partition-def $(PORT_FINAL_DEF) $(top_layout_args) \
+	  $(addprefix --lef ,$(CHECK_LEFS)) $(chp_port_CHECK_ARGS)
+
+check-slvt:
+	@$(top_layout); python3 scripts/check_cell_share.py --share slvt --limit 35 --partition-def $(PORT_FINAL_DEF) \
+	  $(top_layout_args) $(addprefix --lef ,$(CHECK_LEFS))
+
+# hold buffers are the cells that repair named hold<N> and that the placed layout lacks
+check-hold-buffers:
+	@$(top_layout); python3 scripts/check_cell_share.py --share hold --limit 10 --partition-def $(PORT_FINAL_DEF) \
+	  --partition-before $(BUILD)/chp_port/place_dp.def --top-before $(BUILD)/chp_plane/place_dp.def \
+	  $(top_layout_args) $(addprefix --lef ,$(CHECK_LEFS))
+
+# bad cases: each spoils one layout by a sed script, and its check must fail on it
+case_lines = sed -n 's/^\# $(2): //p' $(1)
+.PHONY: check-channels-cases check-cell-share-cases
+checks-cases: check-channels-cases check-cell-share-cases
+
+check-channels-cases:
+	@mkdir -p $(CHECKS_DIR)/cases
+	@$(top_layout) > /dev/null; for case in tests/cases/channels/*.sed; do \
+	  name=$$(basename $$case .sed); port_def=$(PORT_FINAL_DEF); top_def=$$top; \
+	  if [ "$$($(call case_lines,$$case,input))" = top ]; then top_def=$(CHECKS_DIR)/cases/$$name.def; sed -f $$case $$top > $$top_def; \
+	  else port_def=$(CHECKS_DIR)/cases/$$name.def; sed -f $$case $(PORT_FINAL_DEF) > $$port_def; fi; \
+	  sh scripts/expect_failure.sh $$case $(CHECKS_DIR)/cases/$$name.log python3 scripts/check_channels.py \
+	    --partition-def $$port_def --top-def $$top_def $(addprefix --lef ,$(CHECK_LEFS)) $(chp_port_CHECK_ARGS) || exit 1; \
+	  rm -f $(CHECKS_DIR)/cases/$$name.def; \
+	done
+
+check-cell-share-cases:
+	@mkdir -p $(CHECKS_DIR)/cases
+	@$(top_layout) > /dev/null; for case in tests/cases/cell_share/*.sed; do \
+	  name=$$(basename $$case .sed); port_def=$(PORT_FINAL_DEF); top_def=$$top; share=$$($(call case_lines,$$case,check)); \
+	  limit=35; [ $$share = hold ] && limit=10; \
+	  if [ "$$($(call case_lines,$$case,input))" = top ]; then top_def=$(CHECKS_DIR)/cases/$$name.def; sed -f $$case $$top > $$top_def; \
+	  else port_def=$(CHECKS_DIR)/cases/$$name.def; sed -f $$case $(PORT_FINAL_DEF) > $$port_def; fi; \
+	  sh scripts/expect_failure.sh $$case $(CHECKS_DIR)/cases/$$name.log python3 scripts/check_cell_share.py \
+	    --share $$share --limit $$limit --partition-def $$port_def --top-def $$top_def \
+	    --partition-before $(BUILD)/chp_port/place_dp.def --top-before $(BUILD)/chp_plane/place_dp.def \
+	    $(addprefix --lef ,$(CHECK_LEFS)) || exit 1; \
+	  rm -f $(CHECKS_DIR)/cases/$$name.def; \
+	done
+
+# four-state reset of the plane's RTL: no control output unknown after reset, then a little traffic
+include tools/checks.mk
+RESET_X_DIR = $(CHECKS_DIR)/reset_x
+reset_x_sources = rtl/chp_pkg.sv $(filter-out rtl/chp_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard macros/*.v)) \
+  tests/reset_x/reset_x_tb.sv
+
+.PHONY: check-reset-x check-reset-x-cases
+checks: check-reset-x
+checks-cases: check-reset-x-cases
+
+check-reset-x:
+	@mkdir -p $(RESET_X_DIR)
+	@printf '%s\n' $(reset_x_sources) > $(RESET_X_DIR)/files.f
+	@timeout 900 $(call four_state_sim,$(RESET_X_DIR)/files.f,reset_x_tb) > $(RESET_X_DIR)/run.log 2>&1; \
+	  python3 scripts/check_reset_x.py --log $(RESET_X_DIR)/run.log --status $$?
+
+# each case spoils one source file by a sed script
+check-reset-x-cases:
+	@for case in tests/cases/reset_x/*.sed; do \
+	  name=$$(basename $$case .sed); file=$$($(call case_lines,$$case,file)); dir=$(RESET_X_DIR)/cases/$$name; \
+	  mkdir -p $$dir; sed -f $$case $$file > $$dir/$$(basename $$file); \
+	  printf '%s\n' $(reset_x_sources) | sed "s|^$$file\$$|$$dir/$$(basename $$file)|" > $$dir/files.f; \
+	  cmp -s $$file $$dir/$$(basename $$file) && { echo "$$name: the case changes nothing in $$file"; exit 1; }; \
+	  sh scripts/expect_failure.sh $$case $$dir/check.log sh -c \
+	    'timeout 900 $(call four_state_sim,'$$dir/files.f',reset_x_tb) > '$$dir/run.log' 2>&1; \
+	     python3 scripts/check_reset_x.py --log '$$dir/run.log' --status $$?' || exit 1; \
+	done

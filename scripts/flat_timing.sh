@@ -1,0 +1,65 @@
+#!/bin/sh
+# usage: flat_timing.sh OUT PORT_SIGNOFF PLANE_SIGNOFF PLANE_BUILD LIBERTY_DIR
+# Runs the flat session at SS and FF side by side, one thread each. The top is the signed-off final
+# layout with its parasitics where it exists. Until then the newest top netlist stands in without
+# parasitics, and OUT/partial says so, which fails the judges.
+set -u
+out=$1
+port=$2
+plane=$3
+plane_build=$4
+liberty=$5
+platform_libs=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}/lib/NLDM
+limit=${FLAT_TIMEOUT:-2400}
+mkdir -p "$out"
+rm -f "$out"/*.figures "$out"/*.rpt "$out"/partial
+
+for file in "$port/layout/final.v" "$port/parasitics/SS.spef" "$port/parasitics/FF.spef"; do
+  [ -f "$file" ] || { echo "FAIL flat session: $file is missing (run the partition's sign-off)"; exit 1; }
+done
+
+partial=""
+if [ -f "$plane/layout/final.v" ] && [ -f "$plane/parasitics/SS.spef" ] && [ -f "$plane/parasitics/FF.spef" ]; then
+  top=$plane/layout/final.v
+else
+  top=""
+  for stage in final/chp_plane route grt cts place_dp place_gp; do
+    if [ -f "$plane_build/$stage.v" ]; then
+      top=$plane_build/$stage.v
+      break
+    fi
+  done
+  [ -n "$top" ] || { echo "FAIL flat session: the top has no netlist in $plane_build"; exit 1; }
+  partial="the top's sign-off layout and parasitics are missing, so $top stands in with ideal wires"
+  echo "note: $partial"
+fi
+printf '%s\n' "$partial" > "$out/partial"
+
+status=0
+for corner in SS FF; do
+  libs=""
+  for flavor in RVT LVT SLVT; do
+    libs="$libs $platform_libs/asap7sc7p5t_AO_${flavor}_${corner}_nldm_211120.lib.gz"
+    libs="$libs $platform_libs/asap7sc7p5t_OA_${flavor}_${corner}_nldm_211120.lib.gz"
+    libs="$libs $platform_libs/asap7sc7p5t_SIMPLE_${flavor}_${corner}_nldm_211120.lib.gz"
+    libs="$libs $platform_libs/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz"
+    libs="$libs $liberty/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib"
+  done
+  libs="$libs $platform_libs/fakeregfile_128x64.lib $platform_libs/fakeregfile_64x64.lib"
+  top_spef=""
+  [ -z "$partial" ] && top_spef=$plane/parasitics/$corner.spef
+  echo "flat session $corner: $out/$corner.log"
+  CORNER=$corner OUT=$out LIBS="$libs" PORT_NETLIST=$port/layout/final.v PORT_SPEF=$port/parasitics/$corner.spef \
+    TOP_NETLIST=$top TOP_SPEF=$top_spef SDC=constraints/chp_plane.func.sdc \
+    timeout "$limit" sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > "$out/$corner.log" 2>&1 &
+  eval "job_$corner=\$!"
+done
+for corner in SS FF; do
+  eval "job=\$job_$corner"
+  if ! wait "$job"; then
+    echo "FAIL flat session $corner: the timer stopped or timed out after at most $limit s, see $out/$corner.log"
+    grep -v '^Warning' "$out/$corner.log" | tail -5
+    status=1
+  fi
+done
+exit $status
