@@ -169,3 +169,28 @@ Second review
        reset. After a reset the core holds read data and flag for three
        AHB periods before it answers a request still high.
      - ``ahb``
+
+Protocol models
+---------------
+
+The pipeline model of the serializer, run at the smallest size at which
+requests collide, found one fault of the plan with every stated rule in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - P1
+     - An entry completes with exactly one waiter B in the cycle in which
+       a new request C to its line is searched. Decided from the
+       registered entry, C is linked behind B while B is woken as the
+       last waiter, so the list empties and C is never woken.
+     - serious
+     - The completion sees the list as the same cycle's append leaves
+       it. B is woken and C becomes the whole list, with no link sent.
+     - ``conflict``, pipeline model
