@@ -1,3 +1,6 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECK_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 CHECKS_DIR = $(BUILD)/checks
 PORT_SIGNOFF = $(BUILD)/signoff/chp_port
 PLANE_SIGNOFF = $(BUILD)/signoff/chp_plane
@@ -12,7 +15,7 @@ checks-cases:
 # traces gated registers in every mode
 CHECK_SEQ_LIBS = $(foreach corner,$(CHECK_CORNERS),$(foreach flavor,RVT LVT SLVT,\
   $(CHECKS_DIR)/liberty/asap7sc7p5t_SEQ_$(flavor)_$(corner)_nldm_220123.lib))
-$(CHECKS_DIR)/liberty/%.lib: $(LIB_DIR)/%.lib
+$(CHECKS_DIR)/liberty/%.lib: $(CHECK_LIB_DIR)/%.lib
 	@mkdir -p $(@D)
 	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 
@@ -117,4 +120,64 @@ check-reset-x-cases:
 	  sh scripts/expect_failure.sh $$case $$dir/check.log sh -c \
 	    'timeout 900 $(call four_state_sim,'$$dir/files.f',reset_x_tb) > '$$dir/run.log' 2>&1; \
 	     python3 scripts/check_reset_x.py --log '$$dir/run.log' --status $$?' || exit 1; \
+	done
+
+# the judges of the flat session on written figures: each bad set must fail with its expected
+# message, and the good set must pass
+.PHONY: check-flat-timing-cases check-clock-tree-cases
+checks-cases: check-flat-timing-cases check-clock-tree-cases
+
+check-flat-timing-cases check-clock-tree-cases: check-%-cases:
+	@for case in tests/cases/$(subst -,_,$*)/*/; do \
+	  sh scripts/expect_failure.sh $${case}expect $(CHECKS_DIR)/cases/$*_$$(basename $$case).log \
+	    python3 scripts/check_$(subst -,_,$*).py --figures $$case --partial $${case}partial || exit 1; \
+	done
+	@python3 scripts/check_$(subst -,_,$*).py --figures tests/cases/flat_figures/good \
+	  --partial tests/cases/flat_figures/good/partial > $(CHECKS_DIR)/cases/$*_good.log \
+	  || { echo "good figures: the check failed them, see $(CHECKS_DIR)/cases/$*_good.log"; exit 1; }
+	@echo "good figures: pass as expected"
+
+# scan shift through every chain, in Verilator with cell models made from the typical Liberty and
+# the project's clock gate model
+SCAN_DIR = $(CHECKS_DIR)/scan
+SCAN_LIBS = $(foreach flavor,RVT LVT SLVT,$(foreach group,AO_$(flavor)_TT_nldm_211120.lib.gz OA_$(flavor)_TT_nldm_211120.lib.gz \
+  SIMPLE_$(flavor)_TT_nldm_211120.lib.gz INVBUF_$(flavor)_TT_nldm_220122.lib.gz SEQ_$(flavor)_TT_nldm_220123.lib,$(CHECK_LIB_DIR)/asap7sc7p5t_$(group)))
+$(SCAN_DIR)/models/cells.v: $(SCAN_LIBS)
+	@mkdir -p $(@D)
+	@for lib in $(SCAN_LIBS); do case $$lib in *.gz) zcat $$lib;; *) cat $$lib;; esac > $(@D)/$$(basename $$lib .gz); done
+	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $(foreach lib,$(SCAN_LIBS),$(@D)/$(notdir $(lib:.gz=))); write_verilog -noattr $@.part"
+	@mv $@.part $@
+
+PORT_FINAL_NETLIST = $(BUILD)/chp_port/final/chp_port.v
+top_netlist = top=""; for stage in final/chp_plane route grt cts place_dp; do \
+  if [ -f $(BUILD)/chp_plane/$$stage.v ]; then top=$(BUILD)/chp_plane/$$stage.v; break; fi; done; \
+  [ -n "$$top" ] || { echo "FAIL: the top has no netlist in $(BUILD)/chp_plane"; exit 1; }; \
+  partial=""; [ $$top = $(BUILD)/chp_plane/final/chp_plane.v ] || partial="the top's final netlist is missing, so $$top stands in"
+
+.PHONY: check-scan-shift check-scan-shift-port check-scan-shift-plane
+checks: check-scan-shift
+check-scan-shift: check-scan-shift-port check-scan-shift-plane
+
+check-scan-shift-port: $(SCAN_DIR)/models/cells.v
+	@sh scripts/scan_shift.sh $(SCAN_DIR)/chp_port chp_port $(PORT_FINAL_NETLIST) $< ""
+
+$(SCAN_DIR)/chp_port/chains.json: $(PORT_FINAL_NETLIST) scripts/scan_shift.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_shift.py trace --netlist $< --top chp_port --out $@
+
+check-scan-shift-plane: $(SCAN_DIR)/models/cells.v $(SCAN_DIR)/chp_port/chains.json
+	@$(top_netlist); sh scripts/scan_shift.sh $(SCAN_DIR)/chp_plane chp_plane $$top $< "$$partial" \
+	  $(SCAN_DIR)/chp_port/chains.json $(PORT_FINAL_NETLIST)
+
+# each case spoils the partition's final netlist by a sed script
+.PHONY: check-scan-shift-cases
+checks-cases: check-scan-shift-cases
+
+check-scan-shift-cases: $(SCAN_DIR)/models/cells.v
+	@for case in tests/cases/scan_shift/*.sed; do \
+	  name=$$(basename $$case .sed); dir=$(SCAN_DIR)/cases/$$name; mkdir -p $$dir; \
+	  sed -f $$case $(PORT_FINAL_NETLIST) > $$dir/chp_port.v; \
+	  cmp -s $(PORT_FINAL_NETLIST) $$dir/chp_port.v && { echo "$$name: the case changes nothing"; exit 1; }; \
+	  sh scripts/expect_failure.sh $$case $$dir/check.log sh scripts/scan_shift.sh $$dir chp_port $$dir/chp_port.v $< "" || exit 1; \
+	  rm -rf $$dir/obj; \
 	done

@@ -6,6 +6,7 @@ case_file=$1
 log=$2
 shift 2
 name=$(basename "$case_file")
+[ "$name" = expect ] && name=$(basename "$(dirname "$case_file")")
 expect=$(sed -n 's/^# expect: //p' "$case_file")
 [ -n "$expect" ] || { echo "$name: the case has no '# expect:' line"; exit 1; }
 mkdir -p "$(dirname "$log")"
