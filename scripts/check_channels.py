@@ -38,7 +38,7 @@ def main():
             area += width * height
     width, height = die[2] - die[0], die[3] - die[1]
     utilization = 100.0 * area / (width * height)
-    judge.limit(f"partition utilization {utilization:.2f}% (target {args.utilization:g} +- {args.tolerance:g})",
+    judge.limit(f"partition utilization {utilization:.3f}% (target {args.utilization:g} +- {args.tolerance:g})",
                 abs(utilization - args.utilization) <= args.tolerance)
 
     # partitions in the top, with the outline of the partition's own layout
