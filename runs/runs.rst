@@ -25,4 +25,6 @@ P03   92ce3e1+wt   place_dp   +18.4     0         n/a       0.100     not routed
 P04   0a6093b      place_dp   -7.8      -15.6     n/a       0.100     not routed 5,931.0 plane, stage checks pass in both modes (P04_plane_placement.rst)
 P05   0a6093b      place_dp   -54.9     -501.0    n/a       0.100     not routed 7,342.5 plane, partition's own views (P05_plane_views.rst)
 P06   0a6093b      place_dp   +10.8     0         n/a       0.100     not routed 7,401.4 plane, 4 um clock window in the centre fence (P05_plane_views.rst)
+C01   e34ca02+wt   flat SS    +77.2     0         -75.0     n/a       not routed 9,128.6 top cts and final partition, own checks (C01_own_checks.rst)
+C01   e34ca02+wt   flat FF    +380.4    0         -44.5     n/a       not routed 9,128.6 top cts and final partition
 ===== ============ ========== ========= ========= ========= ========= ========== ===================================
