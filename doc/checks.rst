@@ -55,8 +55,8 @@ runs them and expects the failure with a given message.
      - none
      - ``check-reset-x-cases``
 
-``make checks`` runs them all and ``make checks-cases`` runs every bad
-case.
+``make -k checks`` runs them all, past a failing one, and
+``make checks-cases`` runs every bad case.
 
 Flat timing
 -----------
@@ -125,8 +125,8 @@ in ``mk/flow.mk``, 54 and 4 points). The partitions' outlines in the top
 come from the partition's own die, placed at each instance. A channel is
 the gap between two partitions of one row that face each other, six in
 all, and must be at most 12 um wide and hold no cell. The bad cases move
-``u_port1`` 15 um east, place one cell in the first channel, and shrink
-the partition's die.
+``u_port1`` east until its channel to ``u_port0`` is 19 um wide, place
+one cell in that channel, and shrink the partition's die.
 
 SLVT and hold-buffer shares
 ---------------------------

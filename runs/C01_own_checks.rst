@@ -56,8 +56,8 @@ The flat skew at SS, 110 ps, lies between the earliest top registers
 behind clock gates in the serializer (309 ps) and the latest partition
 registers (419 ps).
 
-The partition's final layout holds 58.0004% of its die, a ten-thousandth
-of a point over the tolerance that the floorplan check applies to the
+The partition's final layout holds 58.0004% of its die, 0.0004 points
+over the tolerance that the floorplan check applies to the
 placed layout. The hold buffers of the clock-tree stage made the
 difference. The top's hold buffers are 10.59% of its cell area at the
 clock-tree stage, over the limit, while its hold repair is still under
@@ -73,6 +73,12 @@ clock-tree netlist because 37 H-tree instances share the names of nets
 copy. The flat sessions took about nine minutes a corner, side by side,
 the top's scan shift 17 minutes (most of it the build) and the
 partition's one minute.
+
+The partition's parasitics were seen to reach every copy. Of the
+drivers inside the partitions that the session leaves unannotated
+(522 a copy), the full adders' carry outputs drive no load, the register
+files' read data outputs are partly unread, and the output buffers drive
+nets that go on in the top, whose own parasitics are missing.
 
 Not run: the flat session with the top's own parasitics, and every
 check on the top's final layout, which does not exist yet.

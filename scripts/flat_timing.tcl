@@ -1,6 +1,4 @@
-# flat timing of the plane at one corner: the top's netlist linked with the partition's, each
-# level's parasitics, the top's functional constraints, clocks propagated. Writes
-# $OUT/$CORNER.figures (one "key value..." line each) and the worst paths beside it.
+# figures go to $OUT/$CORNER.figures, one "key value..." line each, ending with "end"
 set corner $::env(CORNER)
 set out $::env(OUT)
 file mkdir $out
