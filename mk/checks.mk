@@ -24,7 +24,8 @@ $(CHECKS_DIR)/liberty/%.lib: $(CHECK_LIB_DIR)/%.lib
 FLAT_INPUTS = $(wildcard $(PORT_SIGNOFF)/layout/final.v $(PORT_SIGNOFF)/parasitics/*.spef \
   $(PLANE_SIGNOFF)/layout/final.v $(PLANE_SIGNOFF)/parasitics/*.spef \
   $(foreach stage,place_gp place_dp cts grt route final/chp_plane,$(BUILD)/chp_plane/$(stage).v))
-$(CHECKS_DIR)/flat/done: $(FLAT_INPUTS) $(CHECK_SEQ_LIBS) scripts/flat_timing.sh scripts/flat_timing.tcl $(chp_plane_SDC)
+$(CHECKS_DIR)/flat/done: $(FLAT_INPUTS) $(CHECK_SEQ_LIBS) scripts/flat_timing.sh scripts/flat_timing.tcl \
+  constraints/chp_plane.func.sdc
 	@rm -f $@
 	sh scripts/flat_timing.sh $(CHECKS_DIR)/flat $(PORT_SIGNOFF) $(PLANE_SIGNOFF) $(BUILD)/chp_plane $(CHECKS_DIR)/liberty
 	@touch $@
@@ -128,6 +129,7 @@ check-reset-x-cases:
 checks-cases: check-flat-timing-cases check-clock-tree-cases
 
 check-flat-timing-cases check-clock-tree-cases: check-%-cases:
+	@mkdir -p $(CHECKS_DIR)/cases
 	@for case in tests/cases/$(subst -,_,$*)/*/; do \
 	  sh scripts/expect_failure.sh $${case}expect $(CHECKS_DIR)/cases/$*_$$(basename $$case).log \
 	    python3 scripts/check_$(subst -,_,$*).py --figures $$case --partial $${case}partial || exit 1; \

@@ -5,8 +5,8 @@ Every own check of ``doc/checks.rst`` ran once on what exists. The
 partition is its final layout of run 005, with the netlist and the
 parasitics that its sign-off run extracted (``build/signoff/chp_port/``).
 The top has no final layout yet, so its clock-tree stage (``cts.v`` and
-``cts.def``, commit e34ca02 with the working tree's clock script) stands
-in. The top's wires carry no parasitics in the flat session, so every
+``cts.def``, commit e34ca02 with the working tree's clock script and
+constraints) stands in. The top's wires carry no parasitics in the flat session, so every
 figure that crosses the top is an estimate, and each check that reads
 the top fails for that reason even where its figures are met. The scan
 shift and the four-state reset read no layout figure and are final for
