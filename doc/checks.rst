@@ -161,7 +161,9 @@ pattern back after exactly its traced length of cycles, inverted when its
 count of inversions is odd. The scan flops have only ``QN``, so a chain
 with an odd number of flops inverts.
 
-The netlist runs in Verilator with cell models that Yosys makes from the
+The partition's netlist is its final one (``build/chp_port/final/``), and
+the top's is its final one or, until that exists, its newest stage. The
+netlist runs in Verilator with cell models that Yosys makes from the
 typical Liberty, the project's clock gate model and empty fill and tap
 cells, from a random start state. The partition takes about a minute and
 the plane about ten. The bad case ties one scan flop's enable low in the
