@@ -26,7 +26,7 @@ module chp_csr
   input  logic                                     ev_illegal,
   input  logic [TXN_W-1:0]                         ev_illegal_txn,
   input  logic [PORT_W-1:0]                        ev_illegal_port,
-  input  logic                                     ev_line,
+  input  logic [3:0]                               ev_lines,
 
   // settings
   output logic [4*NUM_PORTS-1:0]                   cfg_weight,
@@ -85,7 +85,7 @@ module chp_csr
   logic [PORT_W-1:0]               illegal_port;
   logic                            admitted_event;
   logic                            pended_event;
-  logic                            line_event;
+  logic [3:0]                      line_events;
   logic [4:0]                      error_increment;
 
   logic [3:0]                 class_hit;
@@ -236,7 +236,7 @@ module chp_csr
       illegal_port <= '0;
       admitted_event <= 1'b0;
       pended_event <= 1'b0;
-      line_event <= 1'b0;
+      line_events <= '0;
       occupancy <= '0;
     end else begin
       parity_event <= sts_err_parity;
@@ -248,7 +248,7 @@ module chp_csr
       illegal_port <= ev_illegal_port;
       admitted_event <= ev_admitted;
       pended_event <= ev_pended;
-      line_event <= ev_line;
+      line_events <= ev_lines;
       occupancy <= ev_occupancy;
     end
   end
@@ -357,7 +357,7 @@ module chp_csr
     end else begin
       count_requests <= count_requests + {31'h0, admitted_event};
       count_waiters <= count_waiters + {31'h0, pended_event};
-      count_lines <= count_lines + {31'h0, line_event};
+      count_lines <= count_lines + {28'h0, line_events};
       count_errors <= count_errors + {27'h0, error_increment};
       if (occupancy > occupancy_peak) begin
         occupancy_peak <= occupancy;

@@ -321,7 +321,7 @@ module chp_plane
   logic                                    ev_illegal;
   logic [TXN_W-1:0]                        ev_illegal_txn;
   logic [PORT_W-1:0]                       ev_illegal_port;
-  logic                                    ev_line;
+  logic [3:0]                              ev_lines;
 
   // register handshake
   logic                                    hs_req;
@@ -505,7 +505,7 @@ module chp_plane
     .xout_credit    (xout_credit),
     .sel_valid      (sel_valid),
     .sel_source     (sel_source),
-    .line_event     (ev_line)
+    .line_count     (ev_lines)
   );
 
   chp_xbar u_xbar (
@@ -567,7 +567,7 @@ module chp_plane
     .ev_illegal     (ev_illegal),
     .ev_illegal_txn (ev_illegal_txn),
     .ev_illegal_port(ev_illegal_port),
-    .ev_line        (ev_line),
+    .ev_lines       (ev_lines),
     .cfg_weight     (cfg_weight),
     .cfg_limit      (cfg_limit),
     .irq            (irq)

@@ -32,12 +32,12 @@ build_tb() {
 if build_tb xbar "$root/rtl/chp_xbar_sched.sv" "$root/rtl/chp_xbar.sv"; then
   for pattern in shift identity all; do
     run_case xbar +pattern=$pattern
-    run_case xbar +pattern=$pattern +req_delay=5 +credit_delay=40
+    run_case xbar +pattern=$pattern +req_delay=3 +credit_delay=40
   done
   for seed in 1 2 3; do
     run_case xbar +pattern=random_perm +seed=$seed
     run_case xbar +pattern=random +seed=$seed
-    run_case xbar +pattern=random +seed=$seed +req_delay=5 +credit_delay=30 +credit_spacing=3
+    run_case xbar +pattern=random +seed=$seed +req_delay=3 +credit_delay=30 +credit_spacing=3
   done
   run_case xbar +pattern=hotspot
   run_case xbar +pattern=shift +credit_spacing=12

@@ -33,7 +33,7 @@ module tb_regs;
   logic                     ev_illegal = 1'b0;
   logic [TXN_W-1:0]         ev_illegal_txn = '0;
   logic [PORT_W-1:0]        ev_illegal_port = '0;
-  logic                     ev_line = 1'b0;
+  logic [3:0]               ev_lines = '0;
   logic [4*N-1:0]           cfg_weight;
   logic [3:0]               cfg_limit;
   logic                     irq;
@@ -121,7 +121,7 @@ module tb_regs;
     .ev_illegal     (ev_illegal),
     .ev_illegal_txn (ev_illegal_txn),
     .ev_illegal_port(ev_illegal_port),
-    .ev_line        (ev_line),
+    .ev_lines       (ev_lines),
     .cfg_weight     (cfg_weight),
     .cfg_limit      (cfg_limit),
     .irq            (irq)
@@ -326,12 +326,12 @@ module tb_regs;
       @(posedge core_clk);
       ev_admitted <= i < admitted;
       ev_pended <= i < pended;
-      ev_line <= i < lines;
+      ev_lines <= i < lines ? 4'(1 + i % 3) : 4'h0;
     end
     @(posedge core_clk);
     ev_admitted <= 1'b0;
     ev_pended <= 1'b0;
-    ev_line <= 1'b0;
+    ev_lines <= '0;
     repeat (4) @(posedge core_clk);
   endtask
 
@@ -474,7 +474,7 @@ module tb_regs;
     pulse_counters(13, 5, 21);
     check_reg(REG_CNT_REQUESTS, 32'd13);
     check_reg(REG_CNT_WAITERS, 32'd5);
-    check_reg(REG_CNT_LINES, 32'd21);
+    check_reg(REG_CNT_LINES, 32'd42);
 
     @(posedge core_clk);
     ev_occupancy <= 7'd12;
@@ -486,7 +486,7 @@ module tb_regs;
     check_reg(REG_OCCUPANCY, {17'h0, 7'd30, 1'b0, 7'd7});
 
     write_reg(REG_CLEAR, 32'h0);
-    check_reg(REG_CNT_LINES, 32'd21);
+    check_reg(REG_CNT_LINES, 32'd42);
     write_reg(REG_CLEAR, 32'h1);
     check_reg(REG_CNT_REQUESTS, 32'd0);
     check_reg(REG_CNT_WAITERS, 32'd0);

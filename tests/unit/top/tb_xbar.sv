@@ -13,7 +13,7 @@ module tb_xbar;
   logic [N-1:0]               xout_credit;
   logic [N-1:0]               sel_valid;
   logic [N-1:0][PORT_W-1:0]   sel_source;
-  logic                       line_event;
+  logic [3:0]                 line_count;
   logic [N-1:0]               xin_valid;
   logic [N-1:0][BEAT_W-1:0]   xin_data;
   logic [N-1:0]               xin_perr;
@@ -32,7 +32,7 @@ module tb_xbar;
     .xout_credit    (xout_credit),
     .sel_valid      (sel_valid),
     .sel_source     (sel_source),
-    .line_event     (line_event)
+    .line_count     (line_count)
   );
 
   chp_xbar u_xbar (
@@ -188,9 +188,7 @@ module tb_xbar;
           grant_edge[s][xin_grant_dest[s]].push_back(edge_count);
         end
       end
-      if (line_event) begin
-        line_events++;
-      end
+      line_events += int'(line_count);
     end
   end
 
