@@ -78,6 +78,9 @@ module chp_xbar_sched
   logic [NUM_PORTS-1:0]                dest_next;
   logic [NUM_PORTS-1:0][PORT_W-1:0]    dest_next_source;
   logic [3:0]                          grant_count;
+  logic [PORT_W-1:0]                   rotation;
+  logic                                fixed_step;
+  logic [NUM_PORTS-1:0]                fixed_ok;
 
   // first set bit at or after start, wrapping around
   function automatic logic [PORT_W-1:0] pick_round_robin(
@@ -120,6 +123,27 @@ module chp_xbar_sched
   end
 
   assign frame_end = phase == PORT_W'(LINE_BEATS - 1);
+
+  // The first step of every frame pairs each source with the destination at
+  // a fixed offset that turns by one every frame, over all eight offsets so
+  // that a source's lines to itself get their turn too. When every pair has
+  // lines waiting, this alone fills every frame, which rounds and swaps only
+  // come near. Rounds and swaps then fill what it left.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rotation <= '0;
+    end else if (frame_end) begin
+      rotation <= rotation + 1'b1;
+    end
+  end
+
+  assign fixed_step = phase == PORT_W'(1);
+
+  always_comb begin
+    for (int source = 0; source < NUM_PORTS; source++) begin
+      fixed_ok[source] = eligible[source][PORT_W'(source) + rotation];
+    end
+  end
 
   // Eligible pairs, indexed [source][destination], registered. Nothing is
   // eligible in the first cycle of a frame, while the grants just issued
@@ -237,7 +261,12 @@ module chp_xbar_sched
   always_comb begin
     grant_count = '0;
     for (int port = 0; port < NUM_PORTS; port++) begin
-      if (round) begin
+      if (fixed_step) begin
+        source_next[port] = fixed_ok[port];
+        source_next_dest[port] = PORT_W'(port) + rotation;
+        dest_next[port] = fixed_ok[PORT_W'(port) - rotation];
+        dest_next_source[port] = PORT_W'(port) - rotation;
+      end else if (round) begin
         source_next[port] = source_matched[port] || accept_valid[port];
         source_next_dest[port] = source_matched[port] ? source_match[port] : accept_dest[port];
         dest_next[port] = dest_matched[port] || dest_accepted[port];

@@ -27,4 +27,5 @@ P05   0a6093b      place_dp   -54.9     -501.0    n/a       0.100     not routed
 P06   0a6093b      place_dp   +10.8     0         n/a       0.100     not routed 7,401.4 plane, 4 um clock window in the centre fence (P05_plane_views.rst)
 C01   e34ca02+wt   flat SS    +77.2     0         -75.0     n/a       not routed 9,128.6 top cts and final partition, own checks (C01_own_checks.rst)
 C01   e34ca02+wt   flat FF    +380.4    0         -44.5     n/a       not routed 9,128.6 top cts and final partition
+011   working      bench      n/a       n/a       n/a       n/a       n/a        line_cycles 8.163 against 8.0 (011_line_rate.rst)
 ===== ============ ========== ========= ========= ========= ========= ========== ===================================
