@@ -11,3 +11,8 @@ THREADS ?= 8
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 PNR_RUN = $(PNR_TOOL) -exit
 EQ_RUN = sh tools/eqcheck.sh
+
+# one testbench run in the four-state simulator, from the bench's file list
+.PHONY: bench-sim
+bench-sim: $(BENCH_DIR)/files.f
+	$(SIM_TOOL) sim -f $(BENCH_DIR)/files.f --top chp_tb +test=$(TEST) $(if $(filter random,$(TEST)),+seed=$(SEED)) +period_ns=$(BENCH_PERIOD_NS)
