@@ -73,7 +73,8 @@
       "+test=slow_socket",
       "+test=random +seed=1",
       "+test=random +seed=2"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/chp_ref_pkg.sv",
