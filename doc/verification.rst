@@ -7,9 +7,8 @@ comes out with a reference model written from the interface document. The
 testbench is written from that document by someone other than the RTL's
 author. It runs in the simulator and in Verilator, which the sign-off
 command uses, so it uses no DPI, writes no files and overrides no
-parameter. None of what this plan describes exists yet, except the
-protocol models of the models document, so every item below is marked
-planned until it lands.
+parameter. The status column says what exists and what it gave on the
+RTL of the commit that holds this document.
 
 Testbench
 ---------
@@ -94,58 +93,58 @@ named by its plusargs.
        lines between every pair of ports. Prints ``FIGURE line_cycles``,
        ``FIGURE request_cycles`` and ``FIGURE peak_occupancy``, and gives
        the activity for power.
-     - planned
+     - passes; ``line_cycles`` 8.163 misses the limit of 8.0 (run 011)
    * - ``+test=latency``
      - One request or response at a time. Prints ``FIGURE
        snoop_latency_cycles`` and ``FIGURE response_latency_cycles`` (R10).
-     - planned
+     - passes; 8 and 6 cycles
    * - ``+test=conflict``
      - Waiters from several ports and their wake order, back-to-back
        requests to one line, takeover, a link write and a wake read to one
        slot, the forwarded-acknowledgement rule, and the counterexamples
        of the protocol models.
-     - planned
+     - passes
    * - ``+test=moesi``
      - Every merge of legal states, the illegal combinations and codes 5
        to 7, responses numbered 23, 24, 31, 32, 47, 48 and 63 (R11), and
        an owner and the home both sending data (R12).
-     - planned
+     - passes
    * - ``+test=errors``
      - Parity errors, undefined opcodes, several errors in one cycle, W1C
        while errors keep arriving, and the response-queue case of R6.
-     - planned
+     - passes
    * - ``+test=full``
      - Table full, store full, and credit starvation on each channel in
        each direction.
-     - planned
+     - passes
    * - ``+test=writeback``
      - R1 with exactly its two lines, writeback data after the FACK, the
        home's answer after the whole line (S1), and a WB overtaken by an
        RDO with cancel set (S2).
-     - planned
+     - passes
    * - ``+test=core_reset``
      - Core resets in mid-traffic with an open scoreboard entry and a
        late response to its number (R3, S3), with 0 and 5 credits
        outstanding each way (R5), abandon on ready low, ERROR on AHB
        accesses during the reset, and a link transfer and an AHB access in
        the first cycle after the reset.
-     - planned
+     - passes
    * - ``+test=ahb``
      - The register map, an AHB reset alone in mid-traffic with an access
        in the first cycle after it, short core reset pulses at each phase
        of the handshake for a read and a write (R4, S4), and a read caught
        by a core reset (S5).
-     - planned
+     - passes
    * - ``+test=slow_socket``
      - The workload's requests with d = 24, showing the rate falling past
        the depth's floor (R2). Prints ``FIGURE slow_request_cycles``.
-     - planned
+     - passes; 1.237 cycles per request
    * - ``+test=random +seed=1``
      - Mixed traffic of every kind with random delays and credits.
-     - planned
+     - passes
    * - ``+test=random +seed=2``
      - The same with another seed.
-     - planned
+     - passes
 
 Depth runs
 ----------
@@ -154,8 +153,9 @@ R6 and R11 must hold at depths 24, 32 and 48. The sign-off testbench can't
 override parameters, so a project script (``scripts/depth_runs.sh``)
 copies the RTL to the build folder, sets ``TABLE_DEPTH`` in the copy of
 ``chp_pkg``, and runs ``+test=errors`` and ``+test=moesi`` at each depth in
-the simulator. It fails when any run fails or when a depth can't be built.
-Status: planned.
+the simulator. It fails when any run fails or when a depth can't be built,
+and ``make depth-runs-cases`` shows it failing on a run that does not
+exist. Status: all six runs pass (``make depth-runs``).
 
 Own scripts
 -----------
@@ -173,38 +173,40 @@ when its input is missing.
    * - scan shift simulation
      - shifts a pattern through each of the 10 top chains on the routed
        netlist, in ``shift`` mode, and compares it at ``scan_out``
-     - planned
+     - partition's four chains shift on the final netlist; the top's chains shift on its clock-tree netlist (run C01)
    * - four-state simulation
      - power-up in the simulator from unknown state, and fails when a
        control output, a table or scoreboard state bit, or a credit count
        is unknown after reset (R3)
-     - planned
+     - passes, no unknown control output in 300 cycles (run C01)
    * - flat timing
      - setup and hold across both levels at SS and FF, from each level's
        routed netlist and parasitics, with the link registers' clock
        arrivals (R8)
-     - planned
+     - runs on the final partition and the top's clock-tree stage; top hold not yet repaired (run C01)
    * - tap spread
      - the nine tap arrivals of the H-tree at SS and FF, spread within
        20 ps (R7), and the insertion within 600 ps
-     - planned
+     - 18.5 ps at SS and 10.5 ps at FF at the top's clock-tree stage (run C01)
    * - flat skew
      - skew over all flops of both levels, within 100 ps
-     - planned
+     - 110 ps at SS, over the limit, at the top's clock-tree stage (run C01)
    * - utilization and channels
      - partition utilization of 54% and channels of at most 12 um, from
        the placed layouts
-     - planned
+     - channels 4 um; final partition utilization 58.0%, over the tolerance (run C01)
    * - SLVT share
      - SLVT cells at most 35% of cells, at each level and flat
-     - planned
+     - 0% (run C01)
    * - hold-buffer share
      - hold buffers under 10% of cell area
-     - planned
+     - partition 6.9%; top 10.6% at its clock-tree stage (run C01)
 
 A short script in CI holds the placed design and the flow's settings to
 the floorplan and scan targets (utilization, keep-outs, pin sides, macro
-orientation, chains and routing layers). It covers R9. Status: planned.
+orientation, chains and routing layers). It covers R9. Status: runs in CI
+with its five bad cases. The project's own checks are described in the
+checks document.
 
 Sign-off
 --------
@@ -216,6 +218,5 @@ mutants, equivalence, clock-domain crossings (S4), setup and hold in every
 mode at the slow and fast corners with extracted parasitics and 5% OCV,
 port budgets and skew at the port registers, slew, capacitance and fanout,
 placement, routing and antennas, the power grid and static IR drop, and DRC
-and LVS. CI runs ``signoff run --only lock,design,bench`` on every landing,
-with mutants from the first landing whose testbench passes and coverage
-from RTL freeze on.
+and LVS. CI runs ``signoff run --only lock,design,bench,mutants`` on both
+levels on every landing, and coverage joins at RTL freeze.
