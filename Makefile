@@ -28,7 +28,7 @@ ci-bench:
 	$(SIGNOFF) run signoff/chp_port.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/chp_port.ci
 	$(SIGNOFF) run signoff/chp_plane.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/chp_plane.ci
 
-ci-layout: ci-flow ci-eqcheck ci-floorplan ci-early check-reset-x check-reset-x-cases check-flat-timing-cases check-clock-tree-cases
+ci-layout: ci-flow ci-equivalence ci-floorplan ci-early check-reset-x check-reset-x-cases check-flat-timing-cases check-clock-tree-cases
 
 # the top is synthesized against views of the placed partition, since CI routes nothing
 ci-early: ci-flow

@@ -134,11 +134,11 @@ $(BUILD)/%/place_gp.checked: $(BUILD)/%/place_gp.odb flow/lib/check_stage.tcl $$
 
 $(BUILD)/%/place_gp.eq: $(BUILD)/%/place_gp.odb
 	$(synth_env) EQ_CLOCKS="$($*_CLOCKS)" EQ_CONSTANTS="$($*_EQ_CONSTANTS)" EQ_REMOVE_PORTS="$($*_EQ_REMOVE_PORTS)" \
-	  $(EQ_RUN) $* $(BUILD)/$*/place_gp.v $(BUILD)/$*/synth/stages $(BUILD)/$*/eqcheck
+	  $(EQ_RUN) $* $(BUILD)/$*/place_gp.v $(BUILD)/$*/synth/stages $(BUILD)/$*/equivalence
 
 define flow_design
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-place_gp $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-gds \
-  $(1)-eqcheck $(1)-check-floorplan
+  $(1)-equivalence $(1)-check-floorplan
 .SECONDARY: $(foreach stage,synth floorplan pdn place_gp place_dp cts grt route eco,$(BUILD)/$(1)/$(stage).key) $(BUILD)/$(1)/final/klayout.lyt \
   $(BUILD)/$(1)/synth.v $(foreach stage,floorplan pdn place_gp place_dp cts grt route eco,$(BUILD)/$(1)/$(stage).odb)
 $(1)-synth: $(BUILD)/$(1)/synth.v
@@ -151,7 +151,7 @@ $(1)-grt: $(BUILD)/$(1)/grt.odb
 $(1)-route: $(BUILD)/$(1)/route.odb
 $(1)-eco: $(BUILD)/$(1)/eco.odb
 $(1)-gds: $(BUILD)/$(1)/final/gds.done
-$(1)-eqcheck: $(BUILD)/$(1)/place_gp.odb
+$(1)-equivalence: $(BUILD)/$(1)/place_gp.odb
 	$$(MAKE) --no-print-directory -B $(BUILD)/$(1)/place_gp.eq
 $(1)-check-floorplan: $(BUILD)/$(1)/place_dp.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/$(1)/place_dp.def --setup flow/$(1)/setup.tcl \
@@ -187,9 +187,9 @@ chp_port-image: $(BUILD)/chp_port/place_dp.odb
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/lib/image.tcl > $(BUILD)/chp_port/logs/image.log 2>&1
 
 # ci
-.PHONY: ci-flow ci-eqcheck ci-floorplan check-floorplan-cases
+.PHONY: ci-flow ci-equivalence ci-floorplan check-floorplan-cases
 ci-flow: $(BUILD)/chp_port/place_gp.checked
-ci-eqcheck: chp_port-eqcheck
+ci-equivalence: chp_port-equivalence
 ci-floorplan: chp_port-check-floorplan check-floorplan-cases
 
 # each case spoils the placed partition in one way, and the check must fail on it with the expected message
