@@ -15,13 +15,15 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
 # modes
-# scan_en is 0 in functional mode. The top holds it even where the flow frees the partitions'
-# enables (SCAN_FREE), because the top has no scan flops of its own yet and the partitions'
-# views start their enable trees at the pin.
-set_case_analysis 0 [get_ports scan_en]
-# test_mode is 0 in functional mode, which leaves the clock gates to their enables and the reset
-# synchronizers to their resets
-set_case_analysis 0 [get_ports test_mode]
+# functional mode holds the scan enable and the clock gates' test enable low. The flow leaves both
+# free (SCAN_FREE set), so that the shift paths of the top's chains get hold repair in the same run.
+if {![info exists ::env(SCAN_FREE)]} {
+  # scan_en is 0 in functional mode
+  set_case_analysis 0 [get_ports scan_en]
+  # test_mode is 0 in functional mode, which leaves the clock gates to their enables and the reset
+  # synchronizers to their resets
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # port groups
 set link_inputs [get_ports {lnk*_rx_*_valid lnk*_rx_*_data* lnk*_rx_dat_ctl* lnk*_tx_*_credit}]
@@ -59,13 +61,25 @@ set_output_delay {*}$outside -min 0.0 [get_ports irq]
 
 # test ports
 # the scan ports carry no functional data, yet the partitions' views time their scan pins in every
-# mode, so in functional mode they get half a period like the interrupt; the shift mode gives them
-# their budgets
-set_input_delay {*}$outside -max [expr {0.5 * $period}] [get_ports scan_in*]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-# the partitions' chains end on lockup latches that open on the falling edge, so scan_out counts from that edge
-set_output_delay {*}$outside -clock_fall -max [expr {0.5 * $period}] [get_ports scan_out*]
-set_output_delay {*}$outside -clock_fall -min 0.0 [get_ports scan_out*]
+# mode. In functional mode the inputs get no outside delay, so only the wire across the top counts
+# there; the shift mode gives them their budgets. Chain 9 shifts on ahb_clk, the others on core_clk.
+set ahb_scan_in [get_ports {scan_in[9]}]
+set ahb_scan_out [get_ports {scan_out[9]}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 9} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$outside -max 0.0 $core_scan_in
+set_input_delay {*}$outside -min 0.0 $core_scan_in
+set_input_delay {*}$outside_ahb -max 0.0 $ahb_scan_in
+set_input_delay {*}$outside_ahb -min 0.0 $ahb_scan_in
+# every chain ends on a lockup latch that opens on the falling edge, so scan_out counts from that edge
+set_output_delay {*}$outside -clock_fall -max 0.0 $core_scan_out
+set_output_delay {*}$outside -clock_fall -min 0.0 $core_scan_out
+set_output_delay {*}$outside_ahb -clock_fall -max 0.0 $ahb_scan_out
+set_output_delay {*}$outside_ahb -clock_fall -min 0.0 $ahb_scan_out
 
 # resets
 # both resets are asserted asynchronously at their synchronizers and carry no input delay. The wire

@@ -26,6 +26,7 @@ $(BUILD)/chp_plane/%: MACRO_LIBS = $(PLANE_PORT_LIB)
 $(BUILD)/chp_plane/%: FAST_MACRO_LIBS = $(PLANE_PORT_VIEWS)/chp_port_fast.lib
 $(BUILD)/chp_plane/%: CELL_LIBS := $(CELL_LIBS) $(subst _RVT_,_LVT_,$(CELL_LIBS))
 $(BUILD)/chp_plane/%: FLOW_LEFS = $(PLANE_LEFS)
+$(BUILD)/chp_plane/%: flow_lib = flow/lib/flow.tcl flow/lib/scan.tcl flow/chp_plane/lib_plane.tcl
 $(BUILD)/chp_plane/%: SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*
 
 # picture of the placed plane
@@ -36,6 +37,15 @@ chp_plane-image: $(BUILD)/chp_plane/place_dp.odb
 	  IMAGE_LEFS="$(PLANE_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/chp_plane/image.tcl
 
+# pictures of the routed plane: its cells, and the clock's wires
+.PHONY: chp_plane-route-image
+chp_plane-route-image: $(BUILD)/chp_plane/route.odb
+	@mkdir -p doc/images
+	IMAGE_DEF=$(BUILD)/chp_plane/route.def IMAGE_PNG=doc/images/chp_plane_route.png IMAGE_LEFS="$(PLANE_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/chp_plane/image.tcl
+	IMAGE_DEF=$(BUILD)/chp_plane/route.def IMAGE_PNG=doc/images/chp_plane_clock.png IMAGE_LEFS="$(PLANE_LEFS)" IMAGE_CLOCK=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/chp_plane/image.tcl
+
 # static drop of the top's grid at the typical corner, and the bump sources for sign-off
 .PHONY: chp_plane-ir
 chp_plane-ir: $(BUILD)/chp_plane/place_dp.odb
@@ -44,3 +54,16 @@ chp_plane-ir: $(BUILD)/chp_plane/place_dp.odb
 	  FLOW_LEFS="$(PLANE_LEFS)" FLOW_LIBS="$(subst _SS_,_TT_,$(CELL_LIBS) $(subst _RVT_,_LVT_,$(CELL_LIBS))) $(PLANE_PORT_TYPICAL_LIB)" \
 	  $(PNR_RUN) flow/chp_plane/ir.tcl > $(BUILD)/chp_plane/logs/ir.log 2>&1 || { tail -40 $(BUILD)/chp_plane/logs/ir.log; exit 1; }
 	cat $(BUILD)/chp_plane/reports/ir.rpt
+
+# GDS of the assembled plane: the top's DEF with the cell layouts and the partition's own GDS
+PLANE_PORT_GDS ?= $(BUILD)/chp_port/final/chp_port.gds
+PLANE_GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+$(BUILD)/chp_plane/final/gds.done: $(BUILD)/chp_plane/eco.odb $(BUILD)/chp_plane/final/klayout.lyt flow/chp_plane/gds.py
+	@echo "chp_plane gds: $(BUILD)/chp_plane/logs/gds.log"
+	@test -f $(PLANE_PORT_GDS) || { echo "no partition GDS at $(PLANE_PORT_GDS)"; exit 1; }
+	@cd $(BUILD)/chp_plane/final && klayout -zz -rd design=chp_plane -rd in_def=chp_plane.def -rd tech_file=klayout.lyt \
+	  -rd cells="$(PLANE_GDS_FILES)" -rd block=chp_port -rd block_gds=$(abspath $(PLANE_PORT_GDS)) \
+	  -rd allow_empty='fakeregfile.*' -rd out_file=chp_plane.part.gds -r $(abspath flow/chp_plane/gds.py) \
+	  > $(abspath $(BUILD)/chp_plane/logs/gds.log) 2>&1 || { tail -20 $(abspath $(BUILD)/chp_plane/logs/gds.log); exit 1; }
+	@mv $(BUILD)/chp_plane/final/chp_plane.part.gds $(BUILD)/chp_plane/final/chp_plane.gds
+	@touch $@

@@ -2,7 +2,9 @@ source flow/chp_plane/setup.tcl
 
 load_stage place_dp
 set_dont_use $dont_use
-set_routing_layers -signal $signal_layers -clock $htree_layers
+# the top's tree is built on the signal layers: held to the H-tree's layers, its upper levels spread
+# its registers over 110 ps in place of 45
+set_routing_layers -signal $signal_layers -clock $signal_layers
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
@@ -203,48 +205,6 @@ proc htree_hops {start end length hops box} {
   return $best
 }
 
-# midway between the early and late rising arrival at a pin, at one corner
-proc mid_arrival {pin corner} {
-  with_output_to_variable text { report_arrival -scene $corner -digits 2 $pin }
-  if {![regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
-    error "clock: no arrival of core_clk at $pin"
-  }
-  return [expr {($early + $late) / 2}]
-}
-
-# the partition's own insertion at a corner, midway between its view's shortest and longest clock
-# tree path, at the slew that the tap sees
-proc partition_insertion {corner slew} {
-  foreach lib $::env(FLOW_LIBS_$corner) {
-    if {[string match *$::partition_master* [file tail $lib]]} { set file $lib }
-  }
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  set pin [string first "pin(\"core_clk\")" $text]
-  set times {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set at [string first "timing_type : $kind;" $text $pin]
-    regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values
-    set table [string first "lu_table_template($template)" $text]
-    regexp -start $table {index_1\("([^"]+)"\)} $text -> index
-    set index [split $index ,]
-    set values [split $values ,]
-    set time [lindex $values end]
-    for {set i 1} {$i < [llength $index]} {incr i} {
-      if {$slew <= [lindex $index $i]} {
-        set low [lindex $index [expr {$i - 1}]]
-        set high [lindex $index $i]
-        set share [expr {max(0.0, ($slew - $low) / ($high - $low))}]
-        set time [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
-        break
-      }
-    }
-    lappend times $time
-  }
-  return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
-}
-
 # the top's own trees first, balanced behind the clock gates as a whole, with the partitions off the
 # clock net. The H-tree then drives the tree's root from the top's tap.
 set clock_net [[$block findBTerm core_clk] getNet]
@@ -403,33 +363,6 @@ puts "clock: [llength $htree_cells] cells and [llength $htree_nets] nets in the 
 
 estimate_parasitics -placement
 
-# mean rising arrival at the top's registers of core_clk, at one corner
-proc top_mean {corner} {
-  set macros [lmap inst [block_instances] { $inst getName }]
-  set sum 0.0
-  set count 0
-  foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock"] {
-    if {[get_full_name [get_cells -of_objects $pin]] in $macros} continue
-    with_output_to_variable text { report_arrival -scene $corner -digits 2 $pin }
-    if {[regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
-      set sum [expr {$sum + ($early + $late) / 2}]
-      incr count
-    }
-  }
-  return [expr {$sum / $count}]
-}
-
-# the partitions' registers sit the partition's own insertion behind their taps
-proc partition_mean {corner} {
-  set sum 0.0
-  foreach macro [block_instances u_port*] {
-    set pin [$macro getName]/core_clk
-    set slew [get_property [get_pins $pin] [expr {$corner eq "slow" ? "slew_max" : "slew_min"}]]
-    set sum [expr {$sum + [mid_arrival $pin $corner] + [partition_insertion $corner $slew]}]
-  }
-  return [expr {$sum / [llength [block_instances u_port*]]}]
-}
-
 # the top's registers wait behind the restoring inverter, one delay buffer at a time, until their
 # mean meets the partitions' registers
 set padding 0
@@ -440,7 +373,6 @@ while 1 {
   if {$gap < $clock_padding_step / 2} break
   incr padding
   set delay [htree_cell clk_top_delay_$padding $clock_padding_buffer [list [expr {$centre_x + 2.0 + 1.5 * $padding}] [lindex [dict get $taps top] 1]]]
-  set loads [$top_net getITerms]
   set inner [odb::dbNet_create $block clk_top_delay_$padding]
   $inner setSigType CLOCK
   [$tail findITerm Y] disconnect
@@ -455,29 +387,6 @@ while 1 {
 # repair leaves the tree above the top's own alone
 set_dont_touch [lmap inst $htree_cells { get_cells [$inst getName] }]
 set_dont_touch [lmap net $htree_nets { get_nets [$net getName] }]
-
-# tap report at both corners
-proc report_taps {file} {
-  global taps
-  set out [open $file w]
-  foreach corner [flow_corners] {
-    set times {}
-    foreach branch [lsort [dict keys $taps]] {
-      set pin [expr {$branch eq "top" ? "clk_top_tap/A" : "$branch/core_clk"}]
-      set time [mid_arrival $pin $corner]
-      lappend times $time
-      puts $out [format "%-6s %-8s %-16s %.1f ps" $corner $branch $pin $time]
-    }
-    set least [tcl::mathfunc::min {*}$times]
-    set most [tcl::mathfunc::max {*}$times]
-    puts $out [format "%-6s taps %d  %.1f to %.1f ps  spread %.1f ps  target 20.0 ps" $corner [llength $times] $least $most [expr {$most - $least}]]
-    puts $out [format "%-6s top registers mean %.1f ps, partitions' registers mean %.1f ps" $corner \
-      [top_mean $corner] [partition_mean $corner]]
-  }
-  close $out
-}
-report_taps $build/reports/cts.taps.rpt
-puts [exec cat $build/reports/cts.taps.rpt]
 
 # port budgets follow the built tree
 set ::clock_tree_built 1

@@ -116,13 +116,21 @@ foreach layer [$tech getLayers] {
   if {[$layer getType] in {ROUTING CUT}} { odb::dbObstruction_create $block $layer {*}$notch }
 }
 
-# link pins on the die edge straight out from the partition's own pin
+# link pins on the die edge straight out from the partition's own pin. The partition's M3 pins stand
+# closer than the M5 tracks, so a pin whose track is taken moves to the nearest free one: the router
+# refuses two ports on one track.
 set track_offset [lindex [[$block findTrackGrid [$tech findLayer $pin_layer]] getGridX] 0]
+set taken {}
 foreach port [$block getBTerms] {
   if {![regexp {^lnk([0-7])_(.*)$} [$port getName] -> k rest]} continue
   set box [[[$block findInst u_port$k] findITerm lnk_$rest] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set x [expr {[snap [expr {$x - $track_offset}] $track_pitch] + $track_offset}]
+  set edge [expr {$k < 5 ? "south" : "north"}]
+  for {set step 1} {[dict exists $taken $edge,$x]} {incr step} {
+    set x [expr {$x + ($step % 2 ? $step : -$step) * $track_pitch}]
+  }
+  dict set taken $edge,$x 1
   set y [expr {$k < 5 ? $pin_length / 2 : [microns $die_height] - $pin_length / 2}]
   place_pin -pin_name [$port getName] -layer $pin_layer -location [list [microns $x] $y] \
     -pin_size [list [microns [[$tech findLayer $pin_layer] getWidth]] $pin_length]
@@ -145,6 +153,9 @@ foreach port $notch_ports {
     -pin_size [list [microns [[$tech findLayer $pin_layer] getWidth]] $pin_length]
   incr index
 }
+
+# scan flops
+scan_swap_flops $scan_enable
 
 # plan
 set plan [open $build/reports/floorplan.plan.rpt w]

@@ -65,10 +65,37 @@ if {$stage eq "place_gp"} {
   # partitions' clock pins, in a box of the band as wide as their cells need at the centre's
   # density. Left alone, the placer spreads them over the whole band.
   set centre_cells {}
-  set centre_area 0.0
   foreach inst [$block getInsts] {
-    if {![regexp {^(u_serializer|u_req_arb|u_merge|u_xbar_sched|u_csr)\.} [$inst getName]]} continue
-    lappend centre_cells $inst
+    if {[regexp {^(u_serializer|u_req_arb|u_merge|u_xbar_sched|u_csr)\.} [$inst getName]]} { lappend centre_cells $inst }
+  }
+
+  # their logic, which flat synthesis leaves unnamed, goes with them: every cell in the fan-in of
+  # their cells back to registers, ports and cells of other fences. Outside the fence it would fill
+  # the band under the notch, from where 9,500 nets had to cross into the west leg.
+  set claimed {}
+  foreach inst $centre_cells {
+    dict set claimed [$inst getName] 1
+  }
+  set queue $centre_cells
+  while {[llength $queue]} {
+    set inst [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm isClocked] || [set net [$iterm getNet]] eq "NULL"} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[dict exists $claimed [$source getName]] || [$master isBlock] || [$source getGroup] ne "NULL"} continue
+        if {[regexp {^(DFF|SDF|DLL|DHL|ICG)} [$master getName]]} continue
+        dict set claimed [$source getName] 1
+        lappend centre_cells $source
+        lappend queue $source
+      }
+    }
+  }
+  set centre_area 0.0
+  foreach inst $centre_cells {
     set master [$inst getMaster]
     set centre_area [expr {$centre_area + [$master getWidth] * double([$master getHeight])}]
   }
@@ -110,7 +137,16 @@ if {$stage eq "place_gp"} {
   puts [format "centre at x = %.1f um, %.1f um wide with a %.1f um window" [expr {$clock_x / [$block getDbUnitsPerMicron]}] \
     [expr {2.0 * $half_width / [$block getDbUnitsPerMicron]}] $clock_window]
 
-  global_placement -timing_driven -density $place_density
+  # routability-driven as well: with the band at 60 um the last overflow of global routing is a few
+  # crowded spots at the partitions' pin edges, which its cell inflation spreads
+  global_placement -timing_driven -routability_driven -density $place_density
+
+  # chains by location, one for each of the top's clocks
+  foreach {chain clock} $scan_chains {
+    plane_scan_stitch $chain $clock $scan_strip $lockup_master $scan_port_buffer $scan_avoid_last
+  }
+  global_connect
+
   report_stage place_gp
   save_stage place_gp
 }

@@ -1,4 +1,5 @@
 source flow/lib/flow.tcl
+source flow/chp_plane/lib_plane.tcl
 
 # grid and partitions
 # partitions stand on a grid common to the sites and the M5 tracks, so that their pins stay on
@@ -10,7 +11,7 @@ set strip_rows 8
 set notch_rows 5
 # the band's least height carries the crossbar and broadcast buses along the L; it grows
 # when the top's own cells would fill more than half of it
-set band_floor 30.0
+set band_floor 60.0
 set band_utilization 0.5
 
 # routing
@@ -29,9 +30,19 @@ set strap_pitch 10.8
 set strap_offset 2.7
 set rail_width 0.018
 
+# scan
+# chains 8 and 9 run through the top's own flops of core_clk and ahb_clk, in strips of 20 um
+set scan_enable scan_en
+set scan_chains {8 core_clk 9 ahb_clk}
+set scan_strip 20.0
+set lockup_master DLLx1_ASAP7_75t_R
+set scan_port_buffer BUFx2_ASAP7_75t_R
+# synchronizer first stages, which no chain may end on
+set scan_avoid_last {*stage1* *sync1*}
+
 # placement
 set place_density 0.6
-set centre_density 0.5
+set centre_density 0.45
 set clock_window 4.0
 set port_rows 8
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
@@ -59,3 +70,11 @@ set clock_skew_limit 45.0
 set clock_padding_buffer BUFx4_ASAP7_75t_R
 set clock_padding_step 15.0
 set hold_margin 10.0
+
+# routing
+# signals on M2 to M7, which alone cross the partitions; supplies stay on M8 and M9
+set route_bottom_layer M2
+set route_top_layer M7
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set extraction_rules $platform/rcx_patterns.rules

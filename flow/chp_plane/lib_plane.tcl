@@ -1,0 +1,177 @@
+source flow/lib/scan.tcl
+
+# the clock port that a register's clock pin reaches back to, through buffers, inverters and clock gates
+proc plane_clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} { set input [$driver findITerm A] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# the port's net, made if the port has none
+proc plane_port_net {name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $name]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [string map {[ _ ] {}} $name]]
+    $port connect $net
+  }
+  return $net
+}
+
+# one chain through the scan flops of one clock, by location: columns of the given width from west to
+# east, each in a serpentine, so that no chain mixes clocks. The chain ends on a lockup latch of its
+# own clock and on no synchronizer's first stage, and each of its ports gets a buffer.
+proc plane_scan_stitch {chain clock_port column lockup_master port_buffer avoid_last} {
+  set block [ord::get_db_block]
+  set width [expr {round($column * [$block getDbUnitsPerMicron])}]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[plane_clock_port $inst] ne $clock_port} continue
+    lassign [$inst getLocation] x y
+    set strip [expr {$x / $width}]
+    lappend flops [list $inst $strip [expr {$strip % 2 ? -$y : $y}]]
+  }
+  set order [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $flops]] { lindex $flop 0 }]
+  while {[scan_is_avoided [lindex $order end] $avoid_last]} {
+    set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+  }
+
+  set previous [plane_port_net "scan_in\[$chain\]"]
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} { $si disconnect }
+    $si connect $previous
+    set qn [$inst findITerm QN]
+    if {[$qn getNet] eq "NULL"} {
+      $qn connect [odb::dbNet_create $block "scan_q_[$inst getName]"]
+    }
+    set previous [$qn getNet]
+  }
+
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_master] scan_lockup_$chain]
+  [$latch findITerm CLK] connect [[$block findBTerm $clock_port] getNet]
+  [$latch findITerm D] connect $previous
+  set output [scan_free_output "scan_out\[$chain\]"]
+  [$latch findITerm Q] connect $output
+  lassign [[lindex $order end] getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+
+  # port buffers at the pins
+  foreach {net name} [list [plane_port_net "scan_in\[$chain\]"] scan_in_${chain} $output scan_out_${chain}] {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set point [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${name}_port \
+      -net_name ${name}_buffered -location $point
+  }
+  puts "scan: chain $chain on $clock_port has [llength $order] flops, ends at [[lindex $order end] getName]"
+  return $order
+}
+
+# midway between the early and late rising arrival at a pin, at one corner
+proc mid_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 2 $pin }
+  if {![regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    error "clock: no arrival of core_clk at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# the partition's own insertion at a corner, midway between its view's shortest and longest clock
+# tree path, at the slew that the tap sees
+proc partition_insertion {corner slew} {
+  foreach lib $::env(FLOW_LIBS_$corner) {
+    if {[string match *$::partition_master* [file tail $lib]]} { set file $lib }
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set pin [string first "pin(\"core_clk\")" $text]
+  set times {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind;" $text $pin]
+    regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values
+    set table [string first "lu_table_template($template)" $text]
+    regexp -start $table {index_1\("([^"]+)"\)} $text -> index
+    set index [split $index ,]
+    set values [split $values ,]
+    set time [lindex $values end]
+    for {set i 1} {$i < [llength $index]} {incr i} {
+      if {$slew <= [lindex $index $i]} {
+        set low [lindex $index [expr {$i - 1}]]
+        set high [lindex $index $i]
+        set share [expr {max(0.0, ($slew - $low) / ($high - $low))}]
+        set time [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
+        break
+      }
+    }
+    lappend times $time
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+}
+
+# mean rising arrival at the top's registers of core_clk, at one corner
+proc top_mean {corner} {
+  set macros [lmap inst [block_instances] { $inst getName }]
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock"] {
+    if {[get_full_name [get_cells -of_objects $pin]] in $macros} continue
+    with_output_to_variable text { report_arrival -scene $corner -digits 2 $pin }
+    if {[regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+      set sum [expr {$sum + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# the partitions' registers sit the partition's own insertion behind their taps
+proc partition_mean {corner} {
+  set sum 0.0
+  foreach macro [block_instances u_port*] {
+    set pin [$macro getName]/core_clk
+    set slew [get_property [get_pins $pin] [expr {$corner eq "slow" ? "slew_max" : "slew_min"}]]
+    set sum [expr {$sum + [mid_arrival $pin $corner] + [partition_insertion $corner $slew]}]
+  }
+  return [expr {$sum / [llength [block_instances u_port*]]}]
+}
+
+# the nine taps' arrivals and the registers' means at both corners
+proc report_taps {file} {
+  set pins [list clk_top_tap/A]
+  foreach macro [block_instances u_port*] {
+    lappend pins [$macro getName]/core_clk
+  }
+  set out [open $file w]
+  foreach corner [flow_corners] {
+    set times {}
+    foreach pin $pins {
+      set time [mid_arrival $pin $corner]
+      lappend times $time
+      puts $out [format "%-6s %-16s %.1f ps" $corner $pin $time]
+    }
+    set least [tcl::mathfunc::min {*}$times]
+    set most [tcl::mathfunc::max {*}$times]
+    puts $out [format "%-6s taps %d  %.1f to %.1f ps  spread %.1f ps  target 20.0 ps" $corner [llength $times] $least $most [expr {$most - $least}]]
+    puts $out [format "%-6s top registers mean %.1f ps, partitions' registers mean %.1f ps" $corner \
+      [top_mean $corner] [partition_mean $corner]]
+  }
+  close $out
+}

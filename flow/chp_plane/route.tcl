@@ -1,0 +1,58 @@
+source flow/chp_plane/setup.tcl
+
+set stage $::env(STAGE)
+set ::clock_tree_built 1
+set grt_overflow_limit 100
+
+if {$stage eq "grt"} {
+  load_stage cts {estimate_parasitics -placement}
+  set_dont_use $dont_use
+  set_routing_layers -signal $signal_layers -clock $htree_layers
+  set_wire_rc -clock -layer $clock_wire_layer
+
+  # a route that overflows stops here, but for a few gcell edges one track short at the partitions'
+  # pin edges, which the global router leaves after any number of rounds and detailed routing takes up
+  global_route -congestion_iterations 150 -allow_congestion \
+    -congestion_report_file $build/reports/grt.congestion.rpt -verbose
+  set report [open $build/reports/grt.congestion.rpt]
+  set overflow [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  if {$overflow > $grt_overflow_limit} {
+    error "global route leaves $overflow gcell edges overflowing, over the limit of $grt_overflow_limit"
+  }
+  puts "grt: $overflow gcell edges overflowing"
+  estimate_parasitics -global_routing
+
+  # repair on the global routes, whose changes are routed again at the end
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $build/reports/grt.congestion.rpt
+
+  estimate_parasitics -global_routing
+  report_taps $build/reports/grt.taps.rpt
+  report_stage grt
+  save_stage grt
+}
+
+if {$stage eq "route"} {
+  load_stage grt {estimate_parasitics -placement}
+  set_dont_use $dont_use
+
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -output_drc $build/reports/route.drc.rpt
+  check_antennas -report_file $build/reports/route.antenna.rpt
+
+  # fill every gap in the rows
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+
+  extract_parasitics -for_timing -ext_model_file $extraction_rules
+  report_taps $build/reports/route.taps.rpt
+  report_stage route
+  save_stage route
+}
