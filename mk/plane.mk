@@ -20,13 +20,24 @@ $(eval $(call flow_design,chp_plane))
 # views are read as they stand and are no prerequisite, since a prerequisite would be built with
 # these settings: build them first with chp_port-views.
 PLANE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLANE_PORT_LEF)
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLANE_PORT_ABSTRACT)
 $(BUILD)/chp_plane/%: THREADS = 4
 $(BUILD)/chp_plane/%: MACRO_LIBS = $(PLANE_PORT_LIB)
 $(BUILD)/chp_plane/%: FAST_MACRO_LIBS = $(PLANE_PORT_VIEWS)/chp_port_fast.lib
 $(BUILD)/chp_plane/%: CELL_LIBS := $(CELL_LIBS) $(subst _RVT_,_LVT_,$(CELL_LIBS))
 $(BUILD)/chp_plane/%: FLOW_LEFS = $(PLANE_LEFS)
-$(BUILD)/chp_plane/%: flow_lib = flow/lib/flow.tcl flow/lib/scan.tcl flow/chp_plane/lib_plane.tcl
+$(BUILD)/chp_plane/%: flow_lib = flow/lib/flow.tcl flow/lib/scan.tcl flow/chp_plane/lib_plane.tcl $(PLANE_PORT_ABSTRACT)
+
+# the top routes to the partition through a copy of its abstract with a way cut into each signal pin;
+# the stages read it, so its content is part of their keys. The partition's views are read as they
+# stand, never made from here.
+PLANE_PORT_ABSTRACT = $(BUILD)/chp_plane/abstract/chp_port.lef
+$(PLANE_PORT_ABSTRACT): flow/chp_plane/abstract.py FORCE
+	@mkdir -p $(@D)
+	@test -f $(PLANE_PORT_LEF) || { echo "no partition abstract at $(PLANE_PORT_LEF)"; exit 1; }
+	@python3 flow/chp_plane/abstract.py $(PLANE_PORT_LEF) $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "abstract $@ changed"; fi
+$(BUILD)/chp_plane/floorplan.key: $(PLANE_PORT_ABSTRACT)
 $(BUILD)/chp_plane/%: SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*
 
 # picture of the placed plane

@@ -47,7 +47,14 @@ set strip [expr {$strip_rows * $row_height}]
 set south_y $strip
 set band_bottom [snap_up [expr {$south_y + $port_height}] $row_height]
 set band_top [expr {$band_bottom + $band}]
-set north_y $band_top
+# the mirrored partitions' short M3 pins are reached from the band through the M4 tracks, so the north
+# row rises by under one M4 pitch until the partition's own M4 tracks, mirrored, fall on the top's.
+# On the row grid alone the router found no access point for any of their 1,479 pins.
+lassign $mirror_tracks track_offset_y track_pitch_y
+set track_offset_y [um $track_offset_y]
+set track_pitch_y [um $track_pitch_y]
+set shift [expr {(2 * $track_offset_y - $port_height - $band_top) % $track_pitch_y}]
+set north_y [expr {$band_top + ($shift + $track_pitch_y) % $track_pitch_y}]
 set die_height [snap_up [expr {$north_y + $port_height + $strip}] $row_height]
 
 # the die is the L's bounding box, because the database holds rectangular dies only. The

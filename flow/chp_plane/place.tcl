@@ -61,51 +61,58 @@ if {$stage eq "place_gp"} {
   fence strips [list [list [$die xMin] [$die yMin] [$die xMax] $south_bottom] \
     [list [$die xMin] $north_top $north_east [$die yMax]]] $link_buffers
 
-  # the serializer, arbiter, merge unit, crossbar scheduler and register file stand around the centre of the
-  # partitions' clock pins, in a box of the band as wide as their cells need at the centre's
-  # density. Left alone, the placer spreads them over the whole band.
-  set centre_cells {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^(u_serializer|u_req_arb|u_merge|u_xbar_sched|u_csr)\.} [$inst getName]]} { lappend centre_cells $inst }
-  }
+  # the centre fence stays off. It packs the centre units and their logic at the fence's density
+  # and piles their neighbours against its edges while the rest of the band stays empty, and
+  # detailed routing then left 102,430 violations there.
+  if {$centre_fence} {
+    # the serializer, arbiter, merge unit, crossbar scheduler and register file stand around the centre of the
+    # partitions' clock pins, in a box of the band as wide as their cells need at the centre's
+    # density. Left alone, the placer spreads them over the whole band.
+    set centre_cells {}
+    foreach inst [$block getInsts] {
+      if {[regexp {^(u_serializer|u_req_arb|u_merge|u_xbar_sched|u_csr)\.} [$inst getName]]} { lappend centre_cells $inst }
+    }
 
-  # their logic, which flat synthesis leaves unnamed, goes with them: every cell in the fan-in of
-  # their cells back to registers, ports and cells of other fences. Outside the fence it would fill
-  # the band under the notch, from where 9,500 nets had to cross into the west leg.
-  set claimed {}
-  foreach inst $centre_cells {
-    dict set claimed [$inst getName] 1
-  }
-  set queue $centre_cells
-  while {[llength $queue]} {
-    set inst [lindex $queue end]
-    set queue [lrange $queue 0 end-1]
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm isClocked] || [set net [$iterm getNet]] eq "NULL"} continue
-      foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} continue
-        set source [$driver getInst]
-        set master [$source getMaster]
-        if {[dict exists $claimed [$source getName]] || [$master isBlock] || [$source getGroup] ne "NULL"} continue
-        if {[regexp {^(DFF|SDF|DLL|DHL|ICG)} [$master getName]]} continue
-        dict set claimed [$source getName] 1
-        lappend centre_cells $source
-        lappend queue $source
+    # their logic, which flat synthesis leaves unnamed, goes with them: every cell in the fan-in of
+    # their cells back to registers, ports and cells of other fences. Outside the fence it would fill
+    # the band under the notch, from where 9,500 nets had to cross into the west leg.
+    set claimed {}
+    foreach inst $centre_cells {
+      dict set claimed [$inst getName] 1
+    }
+    set queue $centre_cells
+    while {[llength $queue]} {
+      set inst [lindex $queue end]
+      set queue [lrange $queue 0 end-1]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm isClocked] || [set net [$iterm getNet]] eq "NULL"} continue
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} continue
+          set source [$driver getInst]
+          set master [$source getMaster]
+          if {[dict exists $claimed [$source getName]] || [$master isBlock] || [$source getGroup] ne "NULL"} continue
+          if {[regexp {^(DFF|SDF|DLL|DHL|ICG)} [$master getName]]} continue
+          dict set claimed [$source getName] 1
+          lappend centre_cells $source
+          lappend queue $source
+        }
       }
     }
+    set centre_area 0.0
+    foreach inst $centre_cells {
+      set master [$inst getMaster]
+      set centre_area [expr {$centre_area + [$master getWidth] * double([$master getHeight])}]
+    }
+    # the fence leaves a window at the centre itself, where the clock trunk branches and its
+    # buffers, which join no group, must find sites.
+    set half_width [expr {round($centre_area / $centre_density / ($band_top - $band_bottom) / 2)}]
+    set half_window [expr {round($clock_window * [$block getDbUnitsPerMicron] / 2)}]
+    set x [expr {round($clock_x)}]
+    puts [format "centre at x = %.1f um, %.1f um wide" [expr {$clock_x / [$block getDbUnitsPerMicron]}] \
+      [expr {2.0 * $half_width / [$block getDbUnitsPerMicron]}]]
+    fence centre [list [list [expr {$x - $half_width - $half_window}] $band_bottom [expr {$x - $half_window}] $band_top] \
+      [list [expr {$x + $half_window}] $band_bottom [expr {$x + $half_width + $half_window}] $band_top]] $centre_cells
   }
-  set centre_area 0.0
-  foreach inst $centre_cells {
-    set master [$inst getMaster]
-    set centre_area [expr {$centre_area + [$master getWidth] * double([$master getHeight])}]
-  }
-  # the fence leaves a window at the centre itself, where the clock trunk branches and its
-  # buffers, which join no group, must find sites.
-  set half_width [expr {round($centre_area / $centre_density / ($band_top - $band_bottom) / 2)}]
-  set half_window [expr {round($clock_window * [$block getDbUnitsPerMicron] / 2)}]
-  set x [expr {round($clock_x)}]
-  fence centre [list [list [expr {$x - $half_width - $half_window}] $band_bottom [expr {$x - $half_window}] $band_top] \
-    [list [expr {$x + $half_window}] $band_bottom [expr {$x + $half_width + $half_window}] $band_top]] $centre_cells
 
   # each partition's FWD registers and its crossbar output registers stand in the band along
   # its crossbar edge. The placer would otherwise gather the eight output multiplexers into one
@@ -134,8 +141,6 @@ if {$stage eq "place_gp"} {
     }
     fence port_$k [list $edge] $port_cells($k)
   }
-  puts [format "centre at x = %.1f um, %.1f um wide with a %.1f um window" [expr {$clock_x / [$block getDbUnitsPerMicron]}] \
-    [expr {2.0 * $half_width / [$block getDbUnitsPerMicron]}] $clock_window]
 
   # routability-driven as well: with the band at 60 um the last overflow of global routing is a few
   # crowded spots at the partitions' pin edges, which its cell inflation spreads

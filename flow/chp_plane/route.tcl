@@ -11,7 +11,8 @@ if {$stage eq "grt"} {
   set_wire_rc -clock -layer $clock_wire_layer
 
   # a route that overflows stops here, but for a few gcell edges one track short at the partitions'
-  # pin edges, which the global router leaves after any number of rounds and detailed routing takes up
+  # pin edges, which the global router leaves after any number of rounds. With 1,534 such edges,
+  # 7 tracks short at most, detailed routing left 102,430 violations in the band.
   global_route -congestion_iterations 150 -allow_congestion \
     -congestion_report_file $build/reports/grt.congestion.rpt -verbose
   set report [open $build/reports/grt.congestion.rpt]
@@ -23,11 +24,12 @@ if {$stage eq "grt"} {
   puts "grt: $overflow gcell edges overflowing"
   estimate_parasitics -global_routing
 
-  # repair on the global routes, whose changes are routed again at the end
+  # setup repair on the global routes, whose changes are routed again at the end. Slew and load were
+  # mended at placement and hold behind the tree; repair_design here buffers every net that crosses a
+  # partition against its neighbours' coupling (203,000 buffers, 28% more area), which no limit asks
+  # for, and hold repair added another 10,000 buffers and 27,000 overflowing gcell edges.
   global_route -start_incremental
-  repair_design
   repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $build/reports/grt.congestion.rpt

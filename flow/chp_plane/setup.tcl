@@ -18,6 +18,8 @@ set band_utilization 0.5
 set signal_layers M2-M7
 set pin_layer M5
 set pin_length 0.144
+# the platform's M4 tracks across the rows, offset and pitch in um
+set mirror_tracks {0.012 0.048}
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R
@@ -42,6 +44,7 @@ set scan_avoid_last {*stage1* *sync1*}
 
 # placement
 set place_density 0.6
+set centre_fence 0
 set centre_density 0.45
 set clock_window 4.0
 set port_rows 8
@@ -75,6 +78,10 @@ set hold_margin 10.0
 # signals on M2 to M7, which alone cross the partitions; supplies stay on M8 and M9
 set route_bottom_layer M2
 set route_top_layer M7
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# the LVT cells' implant wants fillers of their own flavour beside them
+set fill_cells {}
+foreach flavor {R L} {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$flavor FILLER_ASAP7_75t_$flavor DECAPx1_ASAP7_75t_$flavor \
+    DECAPx2_ASAP7_75t_$flavor DECAPx4_ASAP7_75t_$flavor DECAPx6_ASAP7_75t_$flavor DECAPx10_ASAP7_75t_$flavor
+}
 set extraction_rules $platform/rcx_patterns.rules
