@@ -61,8 +61,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports irq]
 
 # test ports
 # the scan ports carry no functional data, yet the partitions' views time their scan pins in every
-# mode. In functional mode the inputs get no outside delay, so only the wire across the top counts
-# there; the shift mode gives them their budgets. Chain 9 shifts on ahb_clk, the others on core_clk.
+# mode, so in functional mode they get half a period like the interrupt; the shift mode gives them
+# their budgets. Chain 9 shifts on ahb_clk, the others on core_clk.
 set ahb_scan_in [get_ports {scan_in[9]}]
 set ahb_scan_out [get_ports {scan_out[9]}]
 set core_scan_in {}
@@ -71,14 +71,14 @@ for {set chain 0} {$chain < 9} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$outside -max 0.0 $core_scan_in
+set_input_delay {*}$outside -max [expr {0.5 * $period}] $core_scan_in
 set_input_delay {*}$outside -min 0.0 $core_scan_in
-set_input_delay {*}$outside_ahb -max 0.0 $ahb_scan_in
+set_input_delay {*}$outside_ahb -max [expr {0.5 * $period}] $ahb_scan_in
 set_input_delay {*}$outside_ahb -min 0.0 $ahb_scan_in
 # every chain ends on a lockup latch that opens on the falling edge, so scan_out counts from that edge
-set_output_delay {*}$outside -clock_fall -max 0.0 $core_scan_out
+set_output_delay {*}$outside -clock_fall -max [expr {0.5 * $period}] $core_scan_out
 set_output_delay {*}$outside -clock_fall -min 0.0 $core_scan_out
-set_output_delay {*}$outside_ahb -clock_fall -max 0.0 $ahb_scan_out
+set_output_delay {*}$outside_ahb -clock_fall -max [expr {0.5 * $period}] $ahb_scan_out
 set_output_delay {*}$outside_ahb -clock_fall -min 0.0 $ahb_scan_out
 
 # resets
