@@ -1,9 +1,9 @@
 name,figure,value
-chp_port,bench_line_cycles,8.696
-chp_port,bench_peak_occupancy,27
+chp_port,bench_line_cycles,8.163
+chp_port,bench_peak_occupancy,26
 chp_port,bench_request_cycles,1
 chp_port,bench_response_latency_cycles,6
-chp_port,bench_slow_request_cycles,1.25
+chp_port,bench_slow_request_cycles,1.237
 chp_port,bench_snoop_latency_cycles,8
 chp_port,cell_area_um2,4263.88
 chp_port,core_area_um2,9765.39
@@ -12,7 +12,7 @@ chp_port,excepted_endpoints,0
 chp_port,exceptions,4
 chp_port,hold_slack_ns,0.008345
 chp_port,period_ns,1.176
-chp_port,power_mw,35.0287
+chp_port,power_mw,35.0547
 chp_port,setup_slack_ns,0.089478
 chp_port,synth_cells,17891
 chp_port,timed_endpoints,28638
