@@ -16,7 +16,10 @@ add_pdn_stripe -grid plane -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid plane -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid plane -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid plane -layers {M1 M2}
-add_pdn_connect -grid plane -layers {M2 M9}
+# the rails reach M9 through stacks two cuts wide. Stacks as wide as the 1.6 um strap put a pad
+# on M3 to M8 at every rail, which closed the strap's column to routing every 5.4 um along the band
+# and left detailed routing 1,462 violations beside them.
+add_pdn_connect -grid plane -layers {M2 M9} -max_columns 2
 
 # M8 straps over the partitions, down to their M5 straps and up to M9. They are centred on
 # the partition so that none runs past its edge into the rows. M8 over the band's rails would
