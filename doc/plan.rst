@@ -362,9 +362,12 @@ from the first synthesis.
 
 The first synthesis (run 001) gave 18,631 cells and 3,382 um2, and the scan
 swap adds 542 um2, so the outline that holds the scan netlist and its taps
-at 54% is 98.82 x 98.82 um. With that partition the die's bounding box is
-514.4 x 232.2 um (119,445 um2), the band 30.24 um, the channels 4.0 um and
-the strips 2.16 um, and the notch spans (310.6, 131.2) to (514.4, 232.2) um.
+at 54% is 98.82 x 98.82 um. With that partition and the planned 30 um band
+the die's bounding box was 514.4 x 232.2 um (119,445 um2), with channels of
+4.0 um and strips of 2.16 um. The first global routes of the top overflowed
+in the band, whose horizontal tracks carry the buses that run along it, so
+the band was widened to 60.2 um (runs P08 and following). The die's
+bounding box is then 514.4 x 262.2 um, and the L itself 114,282 um2.
 
 Placement of the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
