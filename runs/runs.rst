@@ -28,4 +28,9 @@ P06   0a6093b      place_dp   +10.8     0         n/a       0.100     not routed
 C01   e34ca02+wt   flat SS    +77.2     0         -75.0     n/a       not routed 9,128.6 top cts and final partition, own checks (C01_own_checks.rst)
 C01   e34ca02+wt   flat FF    +380.4    0         -44.5     n/a       not routed 9,128.6 top cts and final partition
 011   working      bench      n/a       n/a       n/a       n/a       n/a        line_cycles 8.163 against 8.0 (011_line_rate.rst)
+P07   wt           cts        -53.1     -335      +10.3     n/a       not routed 7,427.6 plane, H-tree taps 6.2/4.3 ps at SS/FF, before scan (P07_plane_clock.rst)
+P07   wt           cts        -90.8     -5,097    +10.4     n/a       not routed 9,128.6 plane, scan chains 8 and 9, top's registers 64 ps after the partitions'
+P08   wt           grt        n/a       n/a       n/a       1,001,247 not routed n/a     plane, 30 um band, centre fence of registers only (P08_plane_route.rst)
+P08   wt           grt        n/a       n/a       n/a       73        not routed 7,827.2 plane, 60 um band, centre fence with its logic, routability-driven placement
+012   7dc7718      signoff    +89.5     0         +8.3      n/a       0          4,263.9 partition, every check passed, stale gatesim row (012_port_signoff.rst)
 ===== ============ ========== ========= ========= ========= ========= ========== ===================================
