@@ -89,6 +89,7 @@ proc htree_cell {name master point} {
   return $inst
 }
 
+# nets of the tree take names apart from its cells', which a netlist reader refuses to share
 proc htree_net {name driver loads} {
   global block htree_nets
   set net [odb::dbNet_create $block $name]
@@ -225,13 +226,15 @@ set taps {}
 set sum_x 0.0
 set sum_y 0.0
 foreach macro [block_instances u_port*] {
-  set pin [$macro findITerm core_clk]
-  dict set taps [$macro getName] [centre_of [$pin getBBox]]
-  lassign [dict get $taps [$macro getName]] x y
+  lassign [centre_of [[$macro findITerm core_clk] getBBox]] x y
   set sum_x [expr {$sum_x + $x}]
   set sum_y [expr {$sum_y + $y}]
+  # each branch ends on an inverter in the band beside the pin, so that its last hop, like the others,
+  # is a net between the tree's own cells and is routed on M6 and M7
+  set side [expr {[$macro getOrient] eq "R0" ? 1 : -1}]
+  dict set taps [$macro getName] [list $x [expr {$y + $side * $tap_rows * $row_um}]]
 }
-set centre [list [expr {$sum_x / [dict size $taps]}] [expr {$sum_y / [dict size $taps]}]]
+set centre [list [expr {$sum_x / 8}] [expr {$sum_y / 8}]]
 lassign $centre centre_x centre_y
 dict set taps top [list $centre_x [expr {$centre_y + $top_tap_rows * $row_um}]]
 
@@ -246,9 +249,13 @@ foreach macro [block_instances u_port*] {
     set band_top [expr {min($band_top, [$box yMin] / double($dbu))}]
   }
 }
+# the tree's cells keep 12 rows off the band's edges, past the port fences: hops between cells at
+# the edge were routed up to 11 um the long way round, over the partitions, and their taps then
+# spread over 31 ps
 set die [$block getDieArea]
-set band [list [expr {[$die xMin] / double($dbu) + 2.0}] [expr {$band_bottom + 2 * $row_um}] \
-  [expr {[$die xMax] / double($dbu) - 2.0}] [expr {$band_top - $notch_rows * $row_um}]]
+set margin [expr {12 * $row_um}]
+set band [list [expr {[$die xMin] / double($dbu) + 2.0}] [expr {$band_bottom + $margin}] \
+  [expr {[$die xMax] / double($dbu) - 2.0}] [expr {$band_top - $margin}]]
 
 # the branch buffers stand in a column at the centre, in the fence's window
 set branches [dict keys $taps]
@@ -292,13 +299,13 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # trunk: a cell under the pin, then hops down to the centre line and west along it to the column.
-# Every stage but the root inverts, so the root is a buffer where the count of stages to a tap is odd.
+# Every stage but the root inverts, so the root is a buffer where the count of stages to a tap is even.
 set pin_point [centre_of [[$block findBTerm core_clk] getBBox]]
 lassign $pin_point pin_x pin_y
 set root_point [list $pin_x [lindex $band 3]]
 set trunk_length [distance $root_point $centre]
 set trunk_hops [expr {int(ceil($trunk_length / $trunk_hop))}]
-set root_master [expr {($trunk_hops + $hops) % 2 ? $htree_root_buffer : $htree_inverter}]
+set root_master [expr {($trunk_hops + $hops) % 2 ? $htree_inverter : $htree_root_buffer}]
 if {$trunk_hops == 1 && $root_master eq $htree_inverter} { set root_master $htree_centre_inverter }
 set root [htree_cell clk_htree_root $root_master $root_point]
 [$root findITerm A] connect $clock_net
@@ -313,12 +320,13 @@ for {set i 1} {$i < $trunk_hops} {incr i} {
   }
   set master [expr {$i == $trunk_hops - 1 ? $htree_centre_inverter : $htree_inverter}]
   set cell [htree_cell clk_htree_trunk_$i $master $point]
-  htree_net clk_htree_trunk_$i $driver [list [$cell findITerm A]]
+  htree_net clk_hop_trunk_$i $driver [list [$cell findITerm A]]
   set driver $cell
 }
 
-# branches, each from its cell in the column through the same hops to its tap. The top's tap is an
-# inverter of the same input as a partition's clock pin, so that every last hop carries the same load.
+# branches, each from its cell in the column through the same hops to its tap. Each ends on an
+# inverter, beside the partition's pin or at the root of the top's tree, whose input is that of the
+# partition's clock pin, so that every last hop carries the same load.
 set branch_inputs {}
 foreach branch $branches {
   set first [htree_cell clk_htree_${branch}_0 $htree_inverter [dict get $starts $branch]]
@@ -327,25 +335,24 @@ foreach branch $branches {
   set stage 1
   foreach point [htree_hops [dict get $starts $branch] [dict get $taps $branch] $length $hops $band] {
     set cell [htree_cell clk_htree_${branch}_$stage $htree_inverter $point]
-    htree_net clk_htree_${branch}_$stage $previous [list [$cell findITerm A]]
+    htree_net clk_hop_${branch}_$stage $previous [list [$cell findITerm A]]
     set previous $cell
     incr stage
   }
-  if {$branch eq "top"} {
-    set top_tap [htree_cell clk_top_tap $htree_inverter [dict get $taps top]]
-    htree_net clk_htree_${branch}_$stage $previous [list [$top_tap findITerm A]]
-  } else {
-    htree_net clk_htree_${branch}_$stage $previous [list [[$block findInst $branch] findITerm core_clk]]
+  set name [expr {$branch eq "top" ? "clk_top_tap" : "clk_htree_${branch}_tap"}]
+  set tap [htree_cell $name $htree_inverter [dict get $taps $branch]]
+  htree_net clk_hop_${branch}_$stage $previous [list [$tap findITerm A]]
+  if {$branch ne "top"} {
+    htree_net clk_hop_${branch}_pin $tap [list [[$block findInst $branch] findITerm core_clk]]
   }
 }
-htree_net clk_htree_centre $driver $branch_inputs
+htree_net clk_hop_centre $driver $branch_inputs
 
-# the top's tree starts behind its tap with a second inverter, which restores the clock's sense
-set restore [htree_cell clk_top_restore $htree_inverter [list [expr {$centre_x + 2.0}] [lindex [dict get $taps top] 1]]]
-htree_net clk_top_inverted $top_tap [list [$restore findITerm A]]
+# the top's tree hangs on its tap
+set top_tap [$block findInst clk_top_tap]
 set top_net [odb::dbNet_create $block clk_top]
 $top_net setSigType CLOCK
-[$restore findITerm Y] connect $top_net
+[$top_tap findITerm Y] connect $top_net
 foreach inst $top_roots {
   [$inst findITerm A] connect $top_net
 }
@@ -354,7 +361,10 @@ foreach inst $top_roots {
 detailed_placement
 check_placement -verbose
 set ndr_layers [string map {- :} $htree_layers]
-create_ndr -name htree -width [list $ndr_layers *2] -spacing [list $ndr_layers *2]
+# the rule doubles the spacing alone: M6 and M7 have no width between 0.032 and 0.16 um in their
+# width table, so the router dropped a doubled width, and the spacing with it, and the taps then
+# spread over 31 ps with their neighbours' coupling
+create_ndr -name htree -spacing [list $ndr_layers *2]
 foreach net $htree_nets {
   assign_ndr -ndr htree -net [$net getName]
 }
@@ -366,14 +376,14 @@ estimate_parasitics -placement
 # the top's registers wait behind the restoring inverter, one delay buffer at a time, until their
 # mean meets the partitions' registers
 set padding 0
-set tail $restore
+set tail $top_tap
 while 1 {
   set gap [expr {[partition_mean slow] - [top_mean slow]}]
   puts [format "clock: top registers %+.1f ps from the partitions' at the slow corner behind %d delay buffers" [expr {-$gap}] $padding]
   if {$gap < $clock_padding_step / 2} break
   incr padding
   set delay [htree_cell clk_top_delay_$padding $clock_padding_buffer [list [expr {$centre_x + 2.0 + 1.5 * $padding}] [lindex [dict get $taps top] 1]]]
-  set inner [odb::dbNet_create $block clk_top_delay_$padding]
+  set inner [odb::dbNet_create $block clk_top_delayed_$padding]
   $inner setSigType CLOCK
   [$tail findITerm Y] disconnect
   [$tail findITerm Y] connect $inner

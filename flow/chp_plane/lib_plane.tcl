@@ -155,7 +155,7 @@ proc partition_mean {corner} {
 
 # the nine taps' arrivals and the registers' means at both corners
 proc report_taps {file} {
-  set pins [list clk_top_tap/A]
+  set pins [list clk_top_tap/Y]
   foreach macro [block_instances u_port*] {
     lappend pins [$macro getName]/core_clk
   }

@@ -13,23 +13,29 @@ if {$stage eq "grt"} {
   # a route that overflows stops here, but for a few gcell edges one track short at the partitions'
   # pin edges, which the global router leaves after any number of rounds. With 1,534 such edges,
   # 7 tracks short at most, detailed routing left 102,430 violations in the band.
+  file delete $build/reports/grt.congestion.rpt
   global_route -congestion_iterations 150 -allow_congestion \
     -congestion_report_file $build/reports/grt.congestion.rpt -verbose
-  set report [open $build/reports/grt.congestion.rpt]
-  set overflow [regexp -all -line {^violation type:} [read $report]]
-  close $report
+  set overflow 0
+  if {[file exists $build/reports/grt.congestion.rpt]} {
+    set report [open $build/reports/grt.congestion.rpt]
+    set overflow [regexp -all -line {^violation type:} [read $report]]
+    close $report
+  }
   if {$overflow > $grt_overflow_limit} {
     error "global route leaves $overflow gcell edges overflowing, over the limit of $grt_overflow_limit"
   }
   puts "grt: $overflow gcell edges overflowing"
   estimate_parasitics -global_routing
 
-  # setup repair on the global routes, whose changes are routed again at the end. Slew and load were
-  # mended at placement and hold behind the tree; repair_design here buffers every net that crosses a
-  # partition against its neighbours' coupling (203,000 buffers, 28% more area), which no limit asks
-  # for, and hold repair added another 10,000 buffers and 27,000 overflowing gcell edges.
+  # repair on the global routes, whose changes are routed again at the end. Slew and load were mended
+  # at placement; repair_design here buffers every net that crosses a partition against its
+  # neighbours' coupling (203,000 buffers, 28% more area), which no limit asks for. Hold keeps the
+  # tree's margin from the clock tree stage and is only mended here: the margin again added 4,400
+  # hold buffers, 14.5% of the top's cell area.
   global_route -start_incremental
   repair_timing -setup
+  repair_timing -hold -hold_margin 0
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $build/reports/grt.congestion.rpt

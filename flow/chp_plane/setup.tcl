@@ -62,6 +62,7 @@ set htree_centre_inverter CKINVDCx20_ASAP7_75t_R
 set htree_hop 52.0
 set trunk_hop 80.0
 set top_tap_rows 14
+set tap_rows 3
 set clock_wire_layer M6
 # the top's tree spans the band, 514 um, and takes strong buffers to stay near the partition's
 # insertion (320 against 390 ps with BUFx4 and BUFx8 at the slow corner). A limit of 45 ps lets it
@@ -69,9 +70,10 @@ set clock_wire_layer M6
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_buffers {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_skew_limit 45.0
-# the top's registers wait behind its tap for the partition's own insertion, in steps of one buffer
+# the top's registers wait behind its tap for the partition's own insertion, in steps of one buffer,
+# which adds about 40 ps behind the tap
 set clock_padding_buffer BUFx4_ASAP7_75t_R
-set clock_padding_step 15.0
+set clock_padding_step 40.0
 set hold_margin 10.0
 
 # routing
