@@ -73,10 +73,35 @@ H-tree is at routing, the same tree spread its registers over 110 ps, so it is b
      - -263.3 ps
      -  
 
-Scan flops slow the top's tree, which then ends 53 to 97 ps after the partitions' registers, and one
-delay buffer can only make it later. The misalignment costs about 8,000 hold buffers on the paths from
-the partitions into the top's registers. It closes only if the partition's own insertion grows by that
-much, or the top's tree gets shorter than the stock builder makes it. The setup misses are in the crossbar
-scheduler and the merge unit (RTL logic depth), and moved with the RTL of the working tree between runs.
+Scan flops slow the top's tree, which then ended 53 to 97 ps after the partitions' registers, and one
+delay buffer can only make it later; that misalignment cost about 8,000 hold buffers on the paths from
+the partitions into the top's registers. Once the centre fence was off (P08) the stock tree came out
+shorter and the top's registers fell to within 17 to 40 ps of the partitions' at both corners.
 
-Not checked here: the tap arrivals on routed wires (P08), the H-tree's DRC with the doubled rule.
+Later changes to the tree, each judged on the routed taps (P08):
+
+- Every branch now ends on a tap inverter beside the partition's pin (and at the root of the top's
+  tree), so that the last hop is a net between the tree's own cells. As a leaf net into a partition's
+  clock pin it had been routed partly on M4 and M5, and equal lengths then arrived up to 26 ps apart.
+- The rule doubles the spacing only. M6 and M7 allow no width between 0.032 and 0.16 um, and with a
+  doubled width the router dropped the rule whole, spacing included (DRT-9973).
+- The tree's cells keep 12 rows off the band's edges.
+- Nets of the tree are named apart from its cells, since the sign-off's netlist reader refuses a net
+  and a cell of one name.
+
+=================================== ============== ============== ==============
+Final stage, extracted              slow           fast           target
+=================================== ============== ============== ==============
+tap arrivals at CTS                 330.9-335.6 ps 243.9-246.4 ps
+tap spread at CTS                   4.7 ps         2.4 ps         20 ps
+tap arrivals, routed                277.1-300.0 ps 196.8-213.0 ps
+tap spread, routed                  22.8 ps        16.2 ps        20 ps
+top registers, root to flop         534.7-561.4 ps 343.4-360.6 ps 600 ps
+top registers' mean / partitions'   549.0/588.5 ps 351.6/362.1 ps
+=================================== ============== ============== ==============
+
+The routed spread moves with the router's detours from run to run: 19.0, 19.9 and 22.8 ps at the
+slow corner on the same tree. It stays within the target only where every hop keeps its length, which
+the router does not promise without a length rule on those nets.
+
+Not checked here: the H-tree's DRC in sign-off's deck.

@@ -66,18 +66,28 @@ um, onto the tracks of the partition's own M4 grid. The rails' via stacks to M9 
 every 5.4 um; two cuts wide, they leave 560 violations, end-of-line rules on M2 and M4 for the most
 part, beside the remaining stacks and in the port strips. The router does not close them.
 
-Routed and extracted, at the final stage::
+Routing then went on with the tree of P07's later changes and with hold repair at global route, which
+a routed fast-corner miss of 2.5 ps asked for. Routed and extracted, at the final stage::
 
-    slow   taps 9  259.6 to 290.9 ps  spread 31.4 ps  target 20.0 ps
-    slow   top registers mean 552.5 ps, partitions' registers mean 583.1 ps
-    fast   taps 9  184.1 to 206.6 ps  spread 22.5 ps  target 20.0 ps
-    worst slack max 30.7
-    slow   hold   34.1
-    fast   hold   7.2
+    [WARNING DRT-9910] 1184 violations are left after 5 rounds; this layout does not close.
+    slow   taps 9  277.1 to 300.0 ps  spread 22.8 ps  target 20.0 ps
+    fast   taps 9  196.8 to 213.0 ps  spread 16.2 ps  target 20.0 ps
+    worst slack max 42.8
+    slow   hold   27.0
+    fast   hold   6.2
 
-The taps that agree within 2.1 ps after the tree spread over 31.4 ps once routed, since the router
-takes some hops up to 11 um the long way round (u_port5's four last hops). Hold buffers are 6,425,
-7.1% of the top's cell area.
+======================================== =============== =============== ===============
+Hold at global route                     none            10 ps margin    no margin
+======================================== =============== =============== ===============
+hold buffers (share of the top's area)   10,082 (10.5%)  14,095 (14.5%)  13,337 (13.7%)
+routed hold WNS fast                     -2.5 ps         +7.5 ps         +6.2 ps
+router violations left                   673             1,397           1,184
+routed tap spread slow                   19.0 ps         19.9 ps         22.8 ps
+======================================== =============== =============== ===============
 
-Not closed: the 560 router violations, the routed tap spread, and hold at the fast corner 2.8 ps
-inside its 10 ps margin. The sign-off run is in runs/P09.
+The flow keeps the last column: hold met at both corners, at a hold-buffer share over the 10% target.
+Of the 1,184 violations, 503 are metal spacing, 261 end-of-line keep-out, 212 shorts, 104 end-of-line
+spacing and 60 cut spacing, in the band and the port strips. The router does not close them.
+
+Not closed: the router violations, the routed tap spread, the hold-buffer share and the fast-corner hold
+margin (6.2 ps against 10). The sign-off run is in P09.
