@@ -257,7 +257,7 @@ set margin [expr {12 * $row_um}]
 set band [list [expr {[$die xMin] / double($dbu) + 2.0}] [expr {$band_bottom + $margin}] \
   [expr {[$die xMax] / double($dbu) - 2.0}] [expr {$band_top - $margin}]]
 
-# the branch buffers stand in a column at the centre, in the fence's window
+# the branches' first inverters stand in a column at the centre
 set branches [dict keys $taps]
 set starts {}
 set index 0
@@ -373,8 +373,8 @@ puts "clock: [llength $htree_cells] cells and [llength $htree_nets] nets in the 
 
 estimate_parasitics -placement
 
-# the top's registers wait behind the restoring inverter, one delay buffer at a time, until their
-# mean meets the partitions' registers
+# the top's registers wait behind its tap, one delay buffer at a time, until their mean meets the
+# partitions' registers
 set padding 0
 set tail $top_tap
 while 1 {
