@@ -76,8 +76,10 @@ set_input_delay {*}$outside -min 0.0 $core_scan_in
 set_input_delay {*}$outside_ahb -max [expr {0.5 * $period}] $ahb_scan_in
 set_input_delay {*}$outside_ahb -min 0.0 $ahb_scan_in
 # scan data means nothing in functional mode, and from the notch to the west partitions' chains the
-# wire is 300 um long, so the scan inputs keep only their hold checks here; shift mode times setup
-set_false_path -setup -from [concat $core_scan_in $ahb_scan_in]
+# wire is 300 um long, so the scan inputs get a second cycle for setup here and keep their hold check
+# on the first edge; shift mode times them in one
+set_multicycle_path 2 -setup -from [concat $core_scan_in $ahb_scan_in]
+set_multicycle_path 1 -hold -from [concat $core_scan_in $ahb_scan_in]
 # every chain ends on a lockup latch that opens on the falling edge, so scan_out counts from that edge
 set_output_delay {*}$outside -clock_fall -max [expr {0.5 * $period}] $core_scan_out
 set_output_delay {*}$outside -clock_fall -min 0.0 $core_scan_out

@@ -45,9 +45,10 @@ set ahb_scan_in [get_ports {scan_in[9]}]
 set ahb_scan_out [get_ports {scan_out[9]}]
 set core_inputs $link_inputs
 set core_outputs [concat $link_outputs [get_ports irq]]
+set core_scan_out {}
 for {set chain 0} {$chain < 9} {incr chain} {
   lappend core_inputs [get_ports "scan_in\[$chain\]"]
-  lappend core_outputs [get_ports "scan_out\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
 set_input_delay {*}$outside -max [expr {0.5 * $period}] $core_inputs
 set_input_delay {*}$outside -min 0.0 $core_inputs
@@ -55,8 +56,13 @@ set_output_delay {*}$outside -max [expr {0.5 * $period}] $core_outputs
 set_output_delay {*}$outside -min 0.0 $core_outputs
 set_input_delay {*}$outside_ahb -max [expr {0.5 * $ahb_period}] [concat $ahb_inputs $ahb_scan_in]
 set_input_delay {*}$outside_ahb -min 0.0 [concat $ahb_inputs $ahb_scan_in]
-set_output_delay {*}$outside_ahb -max [expr {0.5 * $ahb_period}] [concat $ahb_outputs $ahb_scan_out]
-set_output_delay {*}$outside_ahb -min 0.0 [concat $ahb_outputs $ahb_scan_out]
+set_output_delay {*}$outside_ahb -max [expr {0.5 * $ahb_period}] $ahb_outputs
+set_output_delay {*}$outside_ahb -min 0.0 $ahb_outputs
+# every chain ends on a lockup latch that opens on the falling edge, so scan_out counts from that edge
+set_output_delay {*}$outside -clock_fall -max [expr {0.5 * $period}] $core_scan_out
+set_output_delay {*}$outside -clock_fall -min 0.0 $core_scan_out
+set_output_delay {*}$outside_ahb -clock_fall -max [expr {0.5 * $ahb_period}] $ahb_scan_out
+set_output_delay {*}$outside_ahb -clock_fall -min 0.0 $ahb_scan_out
 
 # the crossings between the register port and the core keep their functional bound of one core
 # period in shift, where the two clocks stay asynchronous.
