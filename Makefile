@@ -1,6 +1,8 @@
 BUILD ?= build
 SIGNOFF ?= signoff
 JOBS ?= 8
+# fewer jobs for the top's sign-off, to stay within memory
+PLANE_JOBS ?= 4
 
 .PHONY: all check ci ci-bench ci-layout ci-early signoff signoff-port signoff-plane bench-signoff clean
 CI_JOBS ?= 6
@@ -37,14 +39,22 @@ ci-early: ci-flow
 	$(MAKE) --no-print-directory chp_plane-synth chp_port_VIEW_STAGE=place_dp
 	$(SIGNOFF) run signoff/chp_plane.toml --early $(BUILD)/chp_plane/synth.v --out $(BUILD)/signoff/chp_plane.early
 
-# whole sign-off, one level at a time, partition first
+# whole sign-off, one level at a time, partition first: each level is built to GDS, judged, and the
+# own checks then read both sign-off runs. A failing level still lets the rest run, and fails the target.
 signoff-port:
-	$(SIGNOFF) run signoff/chp_port.toml -j $(JOBS)
+	$(MAKE) --no-print-directory chp_port-gds chp_port-views
+	$(SIGNOFF) run signoff/chp_port.toml -j $(JOBS) --out $(BUILD)/signoff/chp_port
 
 signoff-plane:
-	$(SIGNOFF) run signoff/chp_plane.toml -j $(JOBS)
+	$(MAKE) --no-print-directory chp_plane-gds
+	$(SIGNOFF) run signoff/chp_plane.toml -j $(PLANE_JOBS) --out $(BUILD)/signoff/chp_plane
 
-signoff: signoff-port signoff-plane
+signoff:
+	@$(MAKE) --no-print-directory signoff-port; port=$$?; \
+	$(MAKE) --no-print-directory signoff-plane; plane=$$?; \
+	$(MAKE) --no-print-directory -k checks; checks=$$?; \
+	echo "sign-off: partition exit $$port, plane exit $$plane, own checks exit $$checks"; \
+	test $$port -eq 0 -a $$plane -eq 0 -a $$checks -eq 0
 
 clean:
 	rm -rf $(BUILD)/*

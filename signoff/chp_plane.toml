@@ -2,10 +2,14 @@ include = "signoff/chp_plane.limits.toml"
 design = "designs/chp_plane.json"
 patience = 3
 
+# -D layout=DIR judges a copy of the build folder
+[vars]
+layout = "build"
+
 [files]
-synth = "build/chp_plane/synth/chp_plane.v"
-def = "build/chp_plane/final/chp_plane.def"
-gds = "build/chp_plane/final/chp_plane.gds"
+synth = "$layout/chp_plane/synth.v"
+def = "$layout/chp_plane/final/chp_plane.def"
+gds = "$layout/chp_plane/final/chp_plane.gds"
 
 # drivers and loads beside the locked budgets
 [[timing.port]]
@@ -57,9 +61,9 @@ load_ff = 4
 
 [[macro]]
 name = "chp_port"
-lef = "build/chp_port/views/chp_port.lef"
-gds = "build/chp_port/final/chp_port.gds"
-lib = { slow = "build/chp_port/views/chp_port_slow.lib", fast = "build/chp_port/views/chp_port_fast.lib", typical = "build/chp_port/views/chp_port_typical.lib" }
+lef = "$layout/chp_port/views/chp_port.lef"
+gds = "$layout/chp_port/final/chp_port.gds"
+lib = { slow = "$layout/chp_port/views/chp_port_slow.lib", fast = "$layout/chp_port/views/chp_port_fast.lib", typical = "$layout/chp_port/views/chp_port_typical.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -77,15 +81,34 @@ sdc = ["constraints/chp_plane.func.sdc"]
 name = "shift"
 sdc = ["constraints/chp_plane.shift.sdc"]
 
-[power]
-macro_mw.fakeregfile_128x64 = 1.2
-macro_mw.fakeregfile_64x64 = 0.8
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added in the layout flow"
+
+# scan lockup latches, one at each of the top's chain ends
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the top's scan outputs, added in the layout flow so that the tester captures a stable bit"
+
+# registers are word-aligned and every transfer is taken alike, sequential or not
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "the register file decodes word addresses only, and AHB-Lite SEQ and NONSEQ transfers are served the same way"
+
+# AHB-Lite slave to register file: a four-phase handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.hs_req", "u_csr.hs_ack"]
+reason = "request and acknowledge of the register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.hs_write", "u_ahb_slave.hs_addr", "u_ahb_slave.hs_wdata", "u_csr.hs_rdata", "u_csr.hs_error"]
+reason = "held stable while the request or acknowledge that qualifies them is up, and taken only once it has been synchronized"
 
 [[crossing]]
 scheme = "reset"
