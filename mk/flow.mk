@@ -115,7 +115,12 @@ $(BUILD)/%/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	@mkdir -p $(@D)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(FLOW_LEFS) --reference-dir $(@D)
-$(BUILD)/%/final/gds.done: $(BUILD)/%/eco.odb $(BUILD)/%/final/klayout.lyt
+# The GDS carries its time of writing, so it is made again only when the final DEF's content changes,
+# and a rerun of the final stage that changes nothing keeps the GDS that sign-off read.
+$(BUILD)/%/final/gds.key: $(BUILD)/%/eco.odb $(BUILD)/%/final/klayout.lyt FORCE
+	$(call write_key,$(BUILD)/$*/final/$*.def $(BUILD)/$*/final/klayout.lyt,$(GDS_FILES))
+.PRECIOUS: $(BUILD)/%/final/gds.key
+$(BUILD)/%/final/gds.done: $(BUILD)/%/final/gds.key
 	@echo "$* gds: $(BUILD)/$*/logs/gds.log"
 	@cd $(BUILD)/$*/final && GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=$* -rd in_def=$*.def \
 	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$*.part.gds -rd tech_file=klayout.lyt \

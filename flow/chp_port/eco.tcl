@@ -9,17 +9,32 @@ proc net_terminals {net} {
   return [lsort $terminals]
 }
 
-# parasitics of the routed wires, replaced by sign-off's own where its last run read this routed layout
+# parasitics of the routed wires, replaced by sign-off's own where its last run read this routed layout,
+# either as it was routed or with no change but the pin metal of a final stage that repaired nothing
 proc read_parasitics {} {
   global build design extraction_rules eco_report eco_parasitics eco_parasitics_corners
   extract_parasitics -for_timing -ext_model_file $extraction_rules
+  set routed [lindex [exec sha256sum $build/route.def] 0]
+  set layouts [list $routed]
+  set source $build/final/$design.routed
+  if {[file exists $source] && [file exists $build/final/$design.def]} {
+    set channel [open $source]
+    set made_from [string trim [read $channel]]
+    close $channel
+    if {$made_from eq $routed} {
+      lappend layouts [lindex [exec sha256sum $build/final/$design.def] 0]
+    }
+  }
   set fits 0
   if {[file exists $eco_report]} {
     set channel [open $eco_report]
     set text [read $channel]
     close $channel
-    set routed [lindex [exec sha256sum $build/route.def] 0]
-    set fits [string match "*\"$build/final/$design.def\": \"$routed\"*" $text]
+    foreach layout $layouts {
+      if {[string match "*\"$build/final/$design.def\": \"$layout\"*" $text]} {
+        set fits 1
+      }
+    }
   }
   foreach corner [flow_corners] {
     set spef $eco_parasitics/[dict get $eco_parasitics_corners $corner].spef
@@ -54,14 +69,9 @@ if {[string trim $electrical] ne ""} {
   lappend failing electrical
 }
 
-if {![llength $failing]} {
-  # a copy keeps the routed files' time, which make would take as older than this stage's key
-  puts "eco: nothing to repair, the routed database is copied"
-  foreach kind {odb def v} {
-    file copy -force $build/route.$kind $build/eco.$kind
-    file mtime $build/eco.$kind [clock seconds]
-  }
-  report_stage eco
+set repaired [llength $failing]
+if {!$repaired} {
+  puts "eco: nothing to repair, the routed layout is kept"
 } else {
   puts "eco: repairing [join $failing {, }]"
   set block [ord::get_db_block]
@@ -120,11 +130,56 @@ if {![llength $failing]} {
   check_placement -verbose
 
   extract_parasitics -for_timing -ext_model_file $extraction_rules
-  report_stage eco
-  save_stage eco
 }
 
-# the final database, DEF and netlist
+# pin metal
+# The router leaves the pin of a net that reaches nothing inside bare, and the GDS then has its label
+# but no metal for the top's wire to land on. Each such pin gets a wire over exactly its box.
+set block [ord::get_db_block]
+odb::dbWireEncoder pin_encoder
+set covered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] || [llength [$net getBTerms]] > 1} continue
+  set wire [odb::dbWire_create $net]
+  pin_encoder begin $wire
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set width [$layer getWidth]
+      set half [expr {$width / 2}]
+      set box_width [expr {[$box xMax] - [$box xMin]}]
+      set box_height [expr {[$box yMax] - [$box yMin]}]
+      pin_encoder newPath $layer ROUTED
+      if {$box_width == $width && $box_height >= $width} {
+        set x [expr {[$box xMin] + $half}]
+        pin_encoder addPoint $x [expr {[$box yMin] + $half}]
+        pin_encoder addPoint $x [expr {[$box yMax] - $half}]
+      } elseif {$box_height == $width && $box_width >= $width} {
+        set y [expr {[$box yMin] + $half}]
+        pin_encoder addPoint [expr {[$box xMin] + $half}] $y
+        pin_encoder addPoint [expr {[$box xMax] - $half}] $y
+      } else {
+        error "pin [$bterm getName]: box $box_width x $box_height on [$layer getName] is not one wire of width $width"
+      }
+    }
+  }
+  pin_encoder end
+  incr covered
+}
+puts "eco: $covered bare pins given metal"
+
+report_stage eco
+save_stage eco
+
+# the final database, DEF and netlist, and the routed DEF's hash where the final one adds only pin metal
 foreach kind {odb def v} {
   file copy -force $build/eco.$kind $build/final/$design.$kind
+}
+file delete $build/final/$design.routed
+if {!$repaired} {
+  set channel [open $build/final/$design.routed w]
+  puts $channel [lindex [exec sha256sum $build/route.def] 0]
+  close $channel
 }
