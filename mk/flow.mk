@@ -184,6 +184,24 @@ $(BUILD)/chp_port/views/chp_port.lef: $(BUILD)/chp_port/views/chp_port_slow.lib
 chp_port-views: $(foreach corner,slow fast typical,$(BUILD)/chp_port/views/chp_port_$(corner).lib) \
   $(BUILD)/chp_port/views/chp_port.lef
 
+# every pin of the abstract has metal and a label in the final GDS
+PIN_CHECK = python3 scripts/check_pin_shapes.py --gds $(BUILD)/chp_port/final/chp_port.gds \
+  --lyt $(BUILD)/chp_port/final/klayout.lyt
+.PHONY: chp_port-check-pins chp_port-check-pins-cases
+chp_port-check-pins: $(BUILD)/chp_port/final/gds.done $(BUILD)/chp_port/views/chp_port.lef
+	$(PIN_CHECK) --lef $(BUILD)/chp_port/views/chp_port.lef
+
+# each case spoils the abstract in one way, and the check must fail on it with the expected message
+chp_port-check-pins-cases: $(BUILD)/chp_port/final/gds.done $(BUILD)/chp_port/views/chp_port.lef
+	@mkdir -p $(BUILD)/check_pins
+	@cases=$$(ls tests/cases/pin_shapes/*.sed); [ -n "$$cases" ] || { echo "no bad cases"; exit 1; }; \
+	for case in $$cases; do \
+	  name=$$(basename $$case .sed); \
+	  sed -f $$case $(BUILD)/chp_port/views/chp_port.lef > $(BUILD)/check_pins/$$name.lef; \
+	  cmp -s $(BUILD)/chp_port/views/chp_port.lef $(BUILD)/check_pins/$$name.lef && { echo "$$name: the case changes nothing"; exit 1; }; \
+	  sh scripts/expect_failure.sh $$case $(BUILD)/check_pins/$$name.log $(PIN_CHECK) --lef $(BUILD)/check_pins/$$name.lef || exit 1; \
+	done
+
 # picture of the placed partition, drawn from its DEF
 .PHONY: chp_port-image
 chp_port-image: $(BUILD)/chp_port/place_dp.odb
