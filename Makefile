@@ -4,8 +4,8 @@ JOBS ?= 8
 # fewer jobs for the top's sign-off, to stay within memory
 PLANE_JOBS ?= 4
 
-.PHONY: all check ci ci-bench ci-layout ci-early signoff signoff-port signoff-plane bench-signoff clean
-CI_JOBS ?= 6
+.PHONY: all check ci ci-bench ci-bench-port ci-bench-plane ci-layout ci-early signoff signoff-port signoff-plane bench-signoff clean
+CI_JOBS ?= 4
 
 all: ci
 
@@ -17,7 +17,7 @@ bench-signoff:
 	$(SIGNOFF) run signoff/chp_port.toml --only lock,design,bench --out $(BUILD)/signoff/chp_port.bench
 	$(SIGNOFF) run signoff/chp_plane.toml --only lock,design,bench --out $(BUILD)/signoff/chp_plane.bench
 
-# CI: the testbench with mutants on both levels, beside the partition's flow through placement, its
+# CI: the testbench with coverage and mutants on both levels, beside the partition's flow through placement, its
 # equivalence and floorplan checks, and the early sign-off of both levels
 ci:
 	@$(MAKE) --no-print-directory ci-bench > $(BUILD)/ci-bench.log 2>&1 & bench=$$!; \
@@ -27,8 +27,16 @@ ci:
 	test $$layout -eq 0 -a $$status -eq 0
 
 ci-bench:
-	$(SIGNOFF) run signoff/chp_port.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/chp_port.ci
-	$(SIGNOFF) run signoff/chp_plane.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/chp_plane.ci
+	@$(MAKE) --no-print-directory ci-bench-port > $(BUILD)/ci-bench-port.log 2>&1 & port=$$!; \
+	$(MAKE) --no-print-directory ci-bench-plane; plane=$$?; \
+	wait $$port; status=$$?; cat $(BUILD)/ci-bench-port.log; \
+	test $$plane -eq 0 -a $$status -eq 0
+
+ci-bench-port:
+	$(SIGNOFF) run signoff/chp_port.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/chp_port.ci
+
+ci-bench-plane:
+	$(SIGNOFF) run signoff/chp_plane.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/chp_plane.ci
 
 ci-layout: ci-flow ci-equivalence ci-floorplan ci-early check-reset-x check-reset-x-cases check-flat-timing-cases check-clock-tree-cases
 

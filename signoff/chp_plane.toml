@@ -115,3 +115,8 @@ scheme = "reset"
 from = ["core_rst_n", "ahb_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, asserted at their synchronizers and released synchronously"
+
+# the partition's views carry no power, so each instance adds the figure of its own sign-off
+# run (012, its workload at 850 MHz)
+[power]
+macro_mw.chp_port = 35.1
