@@ -232,3 +232,38 @@ The top's own tree starts at its tap with a target of 300 ps, so the top's
 flops and the partitions' flops see the same mean arrival. Since port
 budgets count from the mean arrival, the split matters for skew and hold,
 not for the port budgets.
+
+Timing exceptions
+-----------------
+
+Each exception of the constraints is listed here with its reason. Every
+one but the first is a crossing between ``core_clk`` and ``ahb_clk`` or
+from an asynchronous input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Paths
+     - Exception
+     - Reason
+   * - ``scan_in[9:0]`` to the chains' first flops, functional mode
+     - setup over two cycles, hold on the first edge
+     - ``scan_en`` and ``test_mode`` are held low, so the scan inputs
+       never reach a register's next state. The sign-off equivalence check
+       proves this: it compares the final netlist, with both held low,
+       register by register with the synthesized netlist, which has no
+       scan. Shift mode times the same paths in one shift cycle.
+   * - ``core_rst_n``, ``ahb_rst_n`` to their synchronizers
+     - maximum delay of one core period, no hold check
+     - asserted asynchronously and released through the synchronizers'
+       own flops
+   * - register handshake, request and acknowledge into their first
+       synchronizer flops
+     - maximum delay of one core period, no hold check
+     - two-flop synchronizers take them
+   * - register handshake, held address, data, direction, read data and
+       error flag
+     - maximum delay of one core period, no hold check
+     - held stable from before the request or acknowledge that qualifies
+       them until after it has been synchronized
