@@ -13,16 +13,16 @@ is lost.
 Schedulers
 ----------
 
-The two wavefront schedulers below are synthesizable. Each cycle a wavefront grants a maximal set of free pairs, taking the
-wrapped diagonals in turn from the frame's rotation, so its first diagonal is the fixed pairing of run 011. A free
-destination that no free source can take pulls the source of a destination one step nearer to the free sources, and
-a free source takes the destination left behind in the same cycle. The nearness is a closure over the matching,
+The two wavefront schedulers below are synthesizable. Each cycle a wavefront grants a maximal set of free pairs,
+taking the wrapped diagonals in turn from the frame's rotation, so its first diagonal is the fixed pairing of run 011.
+A free destination that no free source can take pulls the source of a destination one step nearer to the free sources,
+and a free source takes the destination left behind in the same cycle. The nearness is a closure over the matching,
 registered one cycle, and every move is checked against the present matching.
 
 The rows marked behavioural replace the matching at the frame's end with a maximum matching of that cycle's eligible
 pairs, found in the simulator by repeated searches for augmenting paths from the matching named. The scheduler could
-not find it within the frame's last cycle, so these rows show what a better search would give. Destinations are searched from the frame's rotation
-upward, or downward where the row says so.
+not find it within the frame's last cycle, so these rows show what a better search would give. Destinations are
+searched from the frame's rotation upward, or downward where the row says so.
 
 .. list-table::
    :header-rows: 1
