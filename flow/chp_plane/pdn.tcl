@@ -37,5 +37,31 @@ add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen -failed_via_report $build/reports/pdn.failed_vias.rpt
 
+# rows under the partitions, channels and halos, each under a blockage, so that the row stack runs
+# through the core without a gap, as legality checks expect: on rows in the band and the strips alone,
+# OpenROAD's check_placement stopped with a vector range error. They come after the grid, which
+# would lay rails along them, and stop at the notch like the band's rows.
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set core [$block getCoreArea]
+set notch [lindex [$block getObstructions] 0]
+set notch_box [$notch getBBox]
+set taken {}
+foreach row [$block getRows] {
+  dict set taken [[$row getBBox] yMin] 1
+}
+set added 0
+for {set y [$core yMin]} {$y + $row_height <= [$core yMax]} {incr y $row_height} {
+  if {[dict exists $taken $y]} continue
+  set right [expr {$y + $row_height > [$notch_box yMin] ? [$notch_box xMin] : [$core xMax]}]
+  set sites [expr {($right - [$core xMin]) / $site_width}]
+  set orient [expr {(($y - [$core yMin]) / $row_height) % 2 ? "MX" : "R0"}]
+  odb::dbRow_create $block ROW_GAP_$added $site [$core xMin] $y $orient HORIZONTAL $sites $site_width
+  odb::dbBlockage_create $block [$core xMin] $y [expr {[$core xMin] + $sites * $site_width}] [expr {$y + $row_height}]
+  incr added
+}
+puts "pdn: $added rows under the partitions and channels, each under a blockage"
+
 report_stage pdn
 save_stage pdn
