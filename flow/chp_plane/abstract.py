@@ -3,8 +3,10 @@ import sys
 
 # the partition's abstract with a way into each signal pin through its obstructions, which cover
 # the pins and reach past the outline, so that every wire to a pin shorted against the partition.
-# The cut reaches only as deep as the pin, and a pin's neighbours keep the rest.
-CLEARANCE = {"M3": 0.036, "M5": 0.048}
+# The cut reaches only as deep as the pin, and a pin's neighbours keep the rest. An obstruction counts
+# as wide metal, and M5 keeps 0.072 um from wide metal: with 0.048 the router left 480 spacing
+# violations at the M5 pins.
+CLEARANCE = {"M3": 0.036, "M5": 0.072}
 
 
 def merge(windows):
