@@ -249,11 +249,9 @@ foreach macro [block_instances u_port*] {
     set band_top [expr {min($band_top, [$box yMin] / double($dbu))}]
   }
 }
-# the tree's cells keep 12 rows off the band's edges, past the port fences: hops between cells at
-# the edge were routed up to 11 um the long way round, over the partitions, and their taps then
-# spread over 31 ps
+# the tree's cells keep off the band's edges, where the buses into the partitions' pins crowd
 set die [$block getDieArea]
-set margin [expr {12 * $row_um}]
+set margin [expr {$htree_edge_rows * $row_um}]
 set band [list [expr {[$die xMin] / double($dbu) + 2.0}] [expr {$band_bottom + $margin}] \
   [expr {[$die xMax] / double($dbu) - 2.0}] [expr {$band_top - $margin}]]
 
@@ -404,14 +402,17 @@ read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# setup, then hold at both corners
+# setup only. Hold is repaired on global routes and again once routed: placement's estimates put the
+# top's registers 8 ps after the partitions' at the fast corner where the routed tree has them 10 ps
+# before, and hold repaired here took 9,800 buffers, many of them on the wrong side.
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+plane_strip_cells
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
 report_taps $build/reports/cts.taps.rpt
+plane_report_slacks $build/reports/cts.slacks.rpt
 report_clock_skew > $build/reports/cts.skew.rpt
 foreach corner [flow_corners] {
   report_clock_skew -scene $corner >> $build/reports/cts.skew.rpt

@@ -175,3 +175,96 @@ proc report_taps {file} {
   }
   close $out
 }
+
+# the cells on each link port's path to its partition: the port's buffer and whatever repair has put
+# beside it. Repair's new cells join no group and were legalised in the band, across the partition
+# from their pin, so every one joins the strips' fence before the cells are placed again.
+proc plane_strip_cells {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup strips]
+  set joined 0
+  foreach port [$block getBTerms] {
+    if {![string match lnk* [$port getName]]} continue
+    set nets [list [$port getNet]]
+    set seen {}
+    while {[llength $nets]} {
+      set net [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        set signals {}
+        foreach other [$inst getITerms] {
+          if {[$other getSigType] eq "SIGNAL"} { lappend signals $other }
+        }
+        if {[llength $signals] != 2} continue
+        if {[$inst getGroup] eq "NULL"} {
+          $group addInst $inst
+          incr joined
+        }
+        foreach other $signals {
+          if {[$other getNet] ne "NULL" && [$other getNet] ne $net} { lappend nets [$other getNet] }
+        }
+      }
+    }
+  }
+  puts "strips: $joined cells joined the fence"
+}
+
+# worst setup and hold over every path group at each corner, {corner {setup S hold H}}
+proc plane_slacks {} {
+  set found {}
+  foreach corner [flow_corners] {
+    foreach {side name} {max setup min hold} {
+      with_output_to_variable text { report_checks -path_delay $side -scene $corner -format end -group_path_count 1 -digits 1 }
+      set slacks [lmap {line slack} [regexp -all -inline -line {^\S+ \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \([A-Z]+\)} $text] { set slack }]
+      dict set found $corner $name [tcl::mathfunc::min {*}$slacks]
+    }
+  }
+  return $found
+}
+
+proc plane_report_slacks {file} {
+  set out [open $file w]
+  dict for {corner slacks} [plane_slacks] {
+    dict for {name slack} $slacks {
+      puts $out [format "%-6s %-6s %s" $corner $name $slack]
+    }
+  }
+  close $out
+}
+
+proc plane_worst_hold {} {
+  tcl::mathfunc::min {*}[lmap {corner slacks} [plane_slacks] { dict get $slacks hold }]
+}
+
+# where a layout must be routed again after an edit: every signal and clock net of a cell that is new,
+# moved or of another master than in the snapshot that plane_cell_snapshot took
+proc plane_cell_snapshot {} {
+  set snapshot {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $snapshot
+}
+
+proc plane_unroute_changed {snapshot} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set state [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {[dict exists $snapshot [$inst getName]] && [dict get $snapshot [$inst getName]] eq $state} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
+    }
+  }
+  set count 0
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "eco: wires of $count nets taken up for routing again"
+}

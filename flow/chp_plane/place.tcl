@@ -163,8 +163,10 @@ if {$stage eq "place_dp"} {
   estimate_parasitics -placement
 
   repair_design
+  plane_strip_cells
   detailed_placement
   repair_timing -setup
+  plane_strip_cells
   detailed_placement
   optimize_mirroring
   check_placement -verbose

@@ -30,18 +30,19 @@ if {$stage eq "grt"} {
 
   # repair on the global routes, whose changes are routed again at the end. Slew and load were mended
   # at placement; repair_design here buffers every net that crosses a partition against its
-  # neighbours' coupling (203,000 buffers, 28% more area), which no limit asks for. Hold keeps the
-  # tree's margin from the clock tree stage and is only mended here: the margin again added 4,400
-  # hold buffers, 14.5% of the top's cell area.
+  # neighbours' coupling (203,000 buffers, 28% more area), which no limit asks for. Hold is repaired
+  # without margin here, and with its margin once routed.
   global_route -start_incremental
   repair_timing -setup
   repair_timing -hold -hold_margin 0
+  plane_strip_cells
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $build/reports/grt.congestion.rpt
 
   estimate_parasitics -global_routing
   report_taps $build/reports/grt.taps.rpt
+  plane_report_slacks $build/reports/grt.slacks.rpt
   report_stage grt
   save_stage grt
 }
@@ -58,9 +59,10 @@ if {$stage eq "route"} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
+  save_stage route
 
   extract_parasitics -for_timing -ext_model_file $extraction_rules
   report_taps $build/reports/route.taps.rpt
+  plane_report_slacks $build/reports/route.slacks.rpt
   report_stage route
-  save_stage route
 }

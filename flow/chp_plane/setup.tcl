@@ -74,12 +74,18 @@ set clock_skew_limit 45.0
 # which adds about 40 ps behind the tap
 set clock_padding_buffer BUFx4_ASAP7_75t_R
 set clock_padding_step 40.0
-set hold_margin 10.0
+# the H-tree's hops keep 40 rows (10.8 um) off the band's edges. At 12 rows the south branches ran
+# along the partitions' crossbar edge, where global routing sent them up to twice their length
+# round the buses, and their taps read 40 to 60 ps late there.
+set htree_edge_rows 40
 
 # routing
 # signals on M2 to M7, which alone cross the partitions; supplies stay on M8 and M9
 set route_bottom_layer M2
 set route_top_layer M7
+# hold kept in hand by the routed rounds of repair, and the most rounds
+set eco_hold_margin 5.0
+set eco_rounds 3
 # the LVT cells' implant wants fillers of their own flavour beside them
 set fill_cells {}
 foreach flavor {R L} {
