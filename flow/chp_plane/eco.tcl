@@ -12,6 +12,15 @@ set_wire_rc -clock -layer $clock_wire_layer
 # tree has 16 to 23, so the link inputs that global routing had repaired missed hold again once
 # routed, by 17.6 ps at the fast corner. A round can shift the port buffers in the strips to make
 # room, which moved one link input from +5 to -10 ps, so rounds go on until hold is met.
+# violations in the router's report, none where it wrote none
+proc drc_count {file} {
+  if {![file exists $file]} { return 0 }
+  set channel [open $file]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
 remove_fillers
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set snapshot [plane_cell_snapshot]
@@ -23,6 +32,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -end_incremental -congestion_report_file $build/reports/eco.congestion.rpt
   detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
     -output_drc $build/reports/eco.drc.rpt
+  # a route that leaves a knot among the strips' port buffers is called again, and goes on from its
+  # wires: one short on M3 beside port 5's pins was left after the second round
+  for {set call 1} {$call <= 2 && [drc_count $build/reports/eco.drc.rpt] > 0} {incr call} {
+    detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+      -output_drc $build/reports/eco.drc.rpt
+  }
   extract_parasitics -for_timing -ext_model_file $extraction_rules
   set hold [plane_worst_hold]
   puts "eco: round $round leaves hold at $hold ps"
