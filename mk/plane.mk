@@ -48,13 +48,14 @@ chp_plane-image: $(BUILD)/chp_plane/place_dp.odb
 	  IMAGE_LEFS="$(PLANE_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/chp_plane/image.tcl
 
-# pictures of the routed plane: its cells, and the clock's wires
+# pictures of the final routed plane, after the routed rounds of hold repair: its cells, and the
+# clock's wires
 .PHONY: chp_plane-route-image
-chp_plane-route-image: $(BUILD)/chp_plane/route.odb
+chp_plane-route-image: $(BUILD)/chp_plane/eco.odb
 	@mkdir -p doc/images
-	IMAGE_DEF=$(BUILD)/chp_plane/route.def IMAGE_PNG=doc/images/chp_plane_route.png IMAGE_LEFS="$(PLANE_LEFS)" \
+	IMAGE_DEF=$(BUILD)/chp_plane/eco.def IMAGE_PNG=doc/images/chp_plane_route.png IMAGE_LEFS="$(PLANE_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/chp_plane/image.tcl
-	IMAGE_DEF=$(BUILD)/chp_plane/route.def IMAGE_PNG=doc/images/chp_plane_clock.png IMAGE_LEFS="$(PLANE_LEFS)" IMAGE_CLOCK=1 \
+	IMAGE_DEF=$(BUILD)/chp_plane/eco.def IMAGE_PNG=doc/images/chp_plane_clock.png IMAGE_LEFS="$(PLANE_LEFS)" IMAGE_CLOCK=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/chp_plane/image.tcl
 
 # static drop of the top's grid at the typical corner, and the bump sources for sign-off
