@@ -35,4 +35,5 @@ P08   wt           grt        n/a       n/a       n/a       73        not routed
 012   7dc7718      signoff    +89.5     0         +8.3      n/a       0          4,263.9 partition, every check passed, stale gatesim row (012_port_signoff.rst)
 P08   wt           route      +42.8     0         +6.2      0         1,184      7,901.0 plane, 60 um band, no centre fence, opened abstract, two-cut rail stacks
 013   0c2bfb9      bench      n/a       n/a       n/a       n/a       n/a        line_cycles 8.163 kept, 8.000 to 8.163 with behavioural maximum matchings (013_line_rate.rst)
+013   7dc7718      signoff    +89.5     0         +8.3      n/a       0          4,263.9 partition, pin metal on 34 unread inputs, SIGNOFF PASS (013_port_signoff.rst)
 ===== ============ ========== ========= ========= ========= ========= ========== ===================================
