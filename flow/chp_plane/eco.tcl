@@ -8,10 +8,6 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $htree_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
-# hold on the routed clocks. Global routes put the H-tree's taps 36 to 50 ps apart where the routed
-# tree has 16 to 23, so the link inputs that global routing had repaired missed hold again once
-# routed, by 17.6 ps at the fast corner. A round can shift the port buffers in the strips to make
-# room, which moved one link input from +5 to -10 ps, so rounds go on until hold is met.
 # violations in the router's report, none where it wrote none
 proc drc_count {file} {
   if {![file exists $file]} { return 0 }
@@ -21,6 +17,10 @@ proc drc_count {file} {
   return $count
 }
 
+# hold on the routed clocks. Global routes had put the H-tree's taps 36 to 61 ps apart where the
+# routed tree has 11 to 23, so the link inputs that global routing had repaired missed hold again
+# once routed, by 17.6 ps at the fast corner. A round can shift the port buffers in the strips to
+# make room, which moved one link input from +5 to -10 ps, so rounds go on until hold is met.
 remove_fillers
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set snapshot [plane_cell_snapshot]
