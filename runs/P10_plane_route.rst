@@ -2,7 +2,8 @@ Run P10: the plane routed clean, with hold met at the link inputs
 =================================================================
 
 ``make chp_plane-gds`` on four threads at commit 0e913fe, on the partition's views and GDS of 22:50
-(``build/chp_port``), followed by ``signoff run signoff/chp_plane.toml --only
+(``build/chp_port``), and again from the clock tree on at ffcb37f, whose changes are comments only and
+which wrote the same DEF (sha256 04a80bee...), followed by ``signoff run signoff/chp_plane.toml --only
 slack,electrical,routing,parasitics,placement -j 4 --out build/signoff/plane.rx``. Three trial runs
 in build folders of their own came first, each from synthesis to GDS in 13 to 25 minutes.
 
