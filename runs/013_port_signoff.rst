@@ -69,6 +69,13 @@ signal wire length                   147,213.5 um      147,214.7 um
 router violations                    0                 0
 ==================================== ================= =================
 
+Every input that the run recorded matches commit 8405dcd except the testbench, which it read from
+the working tree in the middle of another edit, in a version that no commit holds. The layout, timing,
+equivalence and structure checks do not read it, but bench, coverage, mutants, gatesim and the
+workload behind power and IR drop do. A second whole run from a clean export of commit 8405dcd
+(``build/signoff/chp_port.clean``) was started to settle this and had not finished when this record
+was written.
+
 Not checked here: the top's LVS against the new GDS, and flat timing across both levels, which
 belong to the top's next run. The DRC deck ran on 36 of the die's 100 windows, as in run 012, while
 the router's checker covered the whole die. Antenna is not applicable on ASAP7. The register files'
