@@ -73,8 +73,14 @@ Every input that the run recorded matches commit 8405dcd except the testbench, w
 the working tree in the middle of another edit, in a version that no commit holds. The layout, timing,
 equivalence and structure checks do not read it, but bench, coverage, mutants, gatesim and the
 workload behind power and IR drop do. A second whole run from a clean export of commit 8405dcd
-(``build/signoff/chp_port.clean``) was started to settle this and had not finished when this record
-was written.
+(``build/signoff/chp_port.clean``) was started to settle this. When this record was written it had
+passed 19 checks, bench, coverage and power among them, and gatesim, mutants, drc, ir and the clock
+and constraint checks were still running::
+
+    PASS  slack        36 of 36 items passed, 3753 s
+    PASS  coverage     3 of 3 items passed, 3855 s
+    PASS  power        3 of 3 items passed, 3871 s
+    PASS  bench        15 of 15 items passed, 3929 s
 
 Not checked here: the top's LVS against the new GDS, and flat timing across both levels, which
 belong to the top's next run. The DRC deck ran on 36 of the die's 100 windows, as in run 012, while
