@@ -35,7 +35,7 @@ P08   wt           grt        n/a       n/a       n/a       73        not routed
 012   7dc7718      signoff    +89.5     0         +8.3      n/a       0          4,263.9 partition, every check passed, stale gatesim row (012_port_signoff.rst)
 P08   wt           route      +42.8     0         +6.2      0         1,184      7,901.0 plane, 60 um band, no centre fence, opened abstract, two-cut rail stacks
 013   0c2bfb9      bench      n/a       n/a       n/a       n/a       n/a        line_cycles 8.163 kept, 8.000 to 8.163 with behavioural maximum matchings (013_line_rate.rst)
-013   7dc7718      signoff    +89.5     0         +8.3      n/a       0          4,263.9 partition, pin metal on 34 unread inputs, SIGNOFF PASS (013_port_signoff.rst)
+014   7dc7718      signoff    +89.5     0         +8.3      n/a       0          4,263.9 partition, pin metal on 34 unread inputs, SIGNOFF PASS (014_port_signoff.rst)
 P10   wt           route      +52.0     0         -11.3     0         51         8,750.7 plane, link-path cells kept in the strips, hold repaired after the tree (P10_plane_route.rst)
 P10   wt           eco        +29.0     0         +3.2      0         0          8,533.8 plane, no hold repair after the tree; sign-off setup +63.8, hold +2.8 at FF
 P10   0e913fe      grt        -2.1      -2.1      -2.9      0         not routed 8,456.4 plane, H-tree 40 rows off the band's edges, taps 22.2/14.1 ps at SS/FF

@@ -1,4 +1,4 @@
-Run 013: pin metal and whole sign-off of the partition
+Run 014: pin metal and whole sign-off of the partition
 ======================================================
 
 The top's sign-off (run P09) found 161 nets open at partition inputs that the partition never reads,
@@ -55,7 +55,7 @@ The run took 72 minutes, and every check passed::
     SIGNOFF PASS chp_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 ==================================== ================= =================
-Figure                               Run 012           Run 013
+Figure                               Run 012           Run 014
 ==================================== ================= =================
 verdict                              FAIL (stale row)  PASS
 pins without metal in the GDS        34                0
