@@ -177,8 +177,10 @@ $(BUILD)/chp_port/views/chp_port_%.lib: $(VIEW_INPUTS)
 	@SCAN_FREE=1 DESIGN=chp_port BUILD_DIR=$(BUILD)/chp_port FLOW_SDC=$(chp_port_SDC) FLOW_LIBS="$(VIEW_LIBS_$*)" \
 	  VIEW_CORNER=$* VIEW_STAGE=$(chp_port_VIEW_STAGE) $(PNR_RUN) flow/chp_port/views.tcl \
 	  > $(BUILD)/chp_port/logs/views_$*.log 2>&1 || { tail -40 $(BUILD)/chp_port/logs/views_$*.log; exit 1; }
-$(BUILD)/chp_port/views/chp_port.lef: $(BUILD)/chp_port/views/chp_port_slow.lib
-	@test -f $@
+$(BUILD)/chp_port/views/chp_port.lef: $(BUILD)/chp_port/views/chp_port_slow.lib flow/chp_port/abstract.py
+	@test -f $(@D)/chp_port.covered.lef
+	python3 flow/chp_port/abstract.py $(@D)/chp_port.covered.lef $@.part
+	@mv $@.part $@
 
 .PHONY: chp_port-views
 chp_port-views: $(foreach corner,slow fast typical,$(BUILD)/chp_port/views/chp_port_$(corner).lib) \

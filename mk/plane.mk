@@ -28,14 +28,14 @@ $(BUILD)/chp_plane/%: CELL_LIBS := $(CELL_LIBS) $(subst _RVT_,_LVT_,$(CELL_LIBS)
 $(BUILD)/chp_plane/%: FLOW_LEFS = $(PLANE_LEFS)
 $(BUILD)/chp_plane/%: flow_lib = flow/lib/flow.tcl flow/lib/scan.tcl flow/chp_plane/lib_plane.tcl $(PLANE_PORT_ABSTRACT)
 
-# the top routes to the partition through a copy of its abstract with a way cut into each signal pin;
+# the top routes to the partition through a copy of its abstract, which has a way cut into each signal pin;
 # the stages read it, so its content is part of their keys. The partition's views are read as they
 # stand, never made from here.
 PLANE_PORT_ABSTRACT = $(BUILD)/chp_plane/abstract/chp_port.lef
-$(PLANE_PORT_ABSTRACT): flow/chp_plane/abstract.py FORCE
+$(PLANE_PORT_ABSTRACT): FORCE
 	@mkdir -p $(@D)
 	@test -f $(PLANE_PORT_LEF) || { echo "no partition abstract at $(PLANE_PORT_LEF)"; exit 1; }
-	@python3 flow/chp_plane/abstract.py $(PLANE_PORT_LEF) $@.new
+	@cp $(PLANE_PORT_LEF) $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "abstract $@ changed"; fi
 $(BUILD)/chp_plane/floorplan.key: $(PLANE_PORT_ABSTRACT)
 $(BUILD)/chp_plane/%: SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*

@@ -1,8 +1,8 @@
 import re
 import sys
 
-# the partition's abstract with a way into each signal pin through its obstructions, which cover
-# the pins and reach past the outline, so that every wire to a pin shorted against the partition.
+# the abstract with a way into each signal pin through the obstructions that the layout tool writes,
+# which cover the pins and reach past the outline, so that every wire to a pin shorts against them.
 # The cut reaches only as deep as the pin, and a pin's neighbours keep the rest. An obstruction counts
 # as wide metal, and M5 keeps 0.072 um from wide metal: with 0.048 the router left 480 spacing
 # violations at the M5 pins.

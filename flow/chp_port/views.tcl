@@ -15,8 +15,8 @@ file rename -force $views/${design}_$corner.lib.part $views/${design}_$corner.li
 report_clock_latency > $build/reports/views.$corner.latency.rpt
 report_hold $build/reports/views.$corner
 
-# the abstract once, with the slow view
+# the abstract once, with the slow view; make cuts the ways to its pins
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef.part
-  file rename -force $views/$design.lef.part $views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.covered.lef.part
+  file rename -force $views/$design.covered.lef.part $views/$design.covered.lef
 }
