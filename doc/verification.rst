@@ -114,8 +114,9 @@ named by its plusargs.
        while errors keep arriving, and the response-queue case of R6.
      - passes
    * - ``+test=full``
-     - Table full, store full, and credit starvation on each channel in
-       each direction.
+     - Table full, store full, credit starvation on each channel in each
+       direction, and response credits withheld at each socket in turn
+       until a table's worth of merged responses waits in its port.
      - passes
    * - ``+test=writeback``
      - R1 with exactly its two lines, writeback data after the FACK, the
@@ -220,3 +221,148 @@ port budgets and skew at the port registers, slew, capacitance and fanout,
 placement, routing and antennas, the power grid and static IR drop, and DRC
 and LVS. CI runs ``signoff run --only lock,design,bench,mutants`` on both
 levels on every landing, and coverage joins at RTL freeze.
+
+Mutation check
+--------------
+
+The sign-off command draws 30 mutants from all modules and 20 more from
+control logic at each level, and runs the twelve runs on each. The
+partition has no testbench of its own, so its mutants are applied to every
+copy of ``chp_port`` in the plane and must be caught at the plane's ports
+and registers. The draw follows the RTL's text, so it stays the same while
+the RTL does. The scores below are from ``signoff run CONFIG --only
+lock,design,bench,mutants``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Level
+     - Before the full run's response-queue phase
+     - Now
+   * - ``chp_port``
+     - 28 of 30 and 17 of 20
+     - 28 of 30 and 17 of 20
+   * - ``chp_plane``
+     - 27 of 30 and 17 of 20
+     - 27 of 30 and 19 of 20
+
+Two survivors of the plane were answered with a new test. The full run
+now withholds response credits at each socket in turn until the hub has
+spent the credits it held and 32 merged responses wait in that socket's
+port. Each port takes two such turns, so its merged-response queue fills
+and wraps at least once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Mutant
+     - Test that kills it
+   * - ``chp_port_sb.sv:306``, the clock gate of merged-response queue
+       entry 7 at port 4 never opens for a write
+     - ``+test=full``. The queue head reads the unwritten entry, which
+       still holds its reset value, and the responses at port 4 stop.
+   * - ``chp_port_sb.sv:66``, bit 1 of the merged-response write pointer's
+       increment stuck at 0 at port 2
+     - ``+test=full``. The third queued response at port 2 reads a stale
+       entry, and the responses checker fails on a merged response for a
+       transaction whose snoop responses are not in.
+
+Each was also applied by hand to a copy of the RTL, with the testbench
+built from that copy, and fails the full run as stated, while the full run
+passes on the RTL.
+
+A run of the check on an older testbench also left the following
+survivors, which the present runs catch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Mutant
+     - Run that catches it
+   * - ``chp_clock_gate.sv:8``, the next-pointer clock gate of store slot
+       55 at port 7 always open
+     - ``+test=full``
+   * - ``chp_port_ebuf.sv:180``, the shift into parity flag 0 of egress
+       line 8 at port 5 stuck at 1
+     - ``+test=writeback``
+   * - ``chp_ahb_slave.sv:100``, the acknowledge condition inverted where it
+       sets ``hresp``
+     - ``+test=latency``
+   * - ``chp_port_sb.sv:410``, a snoop response at port 5 marks its entry
+       answered whether it is valid or not
+     - ``+test=full``
+   * - ``chp_port_ebuf.sv:152``, the metadata clock gate of egress line 7 at
+       port 6 never opens for a write
+     - ``+test=writeback``
+   * - ``chp_port_pend.sv:161``, the next-pointer clock gate of store slot 9
+       at port 6 always open
+     - ``+test=full``
+
+The remaining survivors change nothing that can be seen at the plane's
+ports or registers. Each was judged by reading the RTL against the
+interface document, by reasoning and with no formal proof. As a check of
+that reasoning, one build of the plane carried all of them at once, in
+every port and, where a mutant names one slot, in every slot, with the
+parity flags of the egress buffer starting at all ones. It passed all
+twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no test can see it
+   * - ``chp_port_rx.sv:109``, the reset of ``request_released`` lost
+       (partition)
+     - Without its reset the flop follows the credit release during reset
+       too. The release can be 1 only in the first reset cycle, because
+       the withheld-credit count that it needs is cleared on that cycle's
+       edge. The top's synchronizer holds every partition's reset for at
+       least two cycles, so the flop is 0 again when reset ends, and the
+       credit counters are reset in both cycles.
+   * - ``chp_port_pend.sv:156``, a pend no longer writes the slot's next
+       pointer, at slots 24 and 59 (partition)
+     - The slot keeps the next pointer of its previous use. The top reads a
+       returned next pointer only for a head that still had waiters behind
+       it when it was woken. Such a head's successor was appended after the
+       head's own pend, and that append wrote the pointer afresh. The
+       pointer returned for a head woken alone is ignored.
+   * - ``chp_port_ebuf.sv:152``, the metadata gate of egress slot 15 opens
+       whenever slot 15 is the next free slot (partition)
+     - The allocation pointer names slot 15 only while slot 15 is free, so
+       the extra writes land in a slot that holds no line. The line that
+       next takes the slot writes its metadata on its first beat.
+   * - ``chp_port_earb.sv:120``, the round-robin pointer over second halves
+       moves on critical halves instead (partition)
+     - Only the order of second halves from different sources changes, and
+       the interface document leaves that choice free. The ``LIMIT`` bound
+       still holds, because a second half that has reached it goes before
+       every critical half whatever the pointer says.
+   * - ``chp_serializer.sv:301``, the append condition inverted where it
+       clears ``pending`` of entry 14 (plane)
+     - An entry is pending only while its woken head's next pointer is on
+       its way, and then it has waiters and cannot complete. The clear
+       acts only where the list is empty or the entry completes with one
+       waiter, and ``pending`` is already 0 there with or without an
+       append.
+   * - ``chp_port_reqq.sv:143``, the reset of the offer queue's slot numbers
+       lost at port 5 (plane)
+     - An entry is read only while the queue count is above 0, and the
+       pointers and count are reset, so every entry is written before it is
+       read.
+   * - ``chp_port_pend.sv:235``, the idle value of the returned next pointer
+       reads slot 2 at port 0 (plane)
+     - Only ``wake_next_slot`` changes, and only while ``wake_valid`` or
+       ``wake_next_valid`` is 0. The top uses the slot only as the new head
+       of a list that still has waiters, which needs both at 1.
+   * - ``chp_port_ebuf.sv:180``, the reset of the parity flags of an egress
+       slot lost (line 20 at port 7, and line 10 at port 3 in the older
+       run, plane)
+     - The eight flags of a slot are shifted in, one for each beat of the
+       line. The earliest read of a line's first flag is in the cycle after
+       its eighth beat was written, since the critical half's ready flag,
+       the egress pick and the read engine are registered stages. Every
+       flag read therefore belongs to the line in the slot.
