@@ -219,8 +219,10 @@ mutants, equivalence, clock-domain crossings (S4), setup and hold in every
 mode at the slow and fast corners with extracted parasitics and 5% OCV,
 port budgets and skew at the port registers, slew, capacitance and fanout,
 placement, routing and antennas, the power grid and static IR drop, and DRC
-and LVS. CI runs ``signoff run --only lock,design,bench,mutants`` on both
-levels on every landing, and coverage joins at RTL freeze.
+and LVS. CI runs ``signoff run --only lock,design,bench,coverage,mutants``
+on both levels on every landing. Line and branch coverage must each reach
+90%. At the RTL freeze the plane's runs covered 99.4% of lines and 99.0% of
+branches, and the partition's 100% and 99.6% (CI, commit c520276).
 
 Mutation check
 --------------
