@@ -69,18 +69,20 @@ signal wire length                   147,213.5 um      147,214.7 um
 router violations                    0                 0
 ==================================== ================= =================
 
-Every input that the run recorded matches commit 8405dcd except the testbench, which it read from
-the working tree in the middle of another edit, in a version that no commit holds. The layout, timing,
-equivalence and structure checks do not read it, but bench, coverage, mutants, gatesim and the
-workload behind power and IR drop do. A second whole run from a clean export of commit 8405dcd
-(``build/signoff/chp_port.clean``) was started to settle this. When this record was written it had
-passed 19 checks, bench, coverage and power among them, and gatesim, mutants, drc, ir and the clock
-and constraint checks were still running::
+Every input that the first run recorded matches commit 8405dcd except the testbench, which it read
+from the working tree in the middle of another edit, in a version that no commit holds. The layout,
+timing, equivalence and structure checks do not read it, but bench, coverage, mutants, gatesim and the
+workload behind power and IR drop do. A second whole run, from a clean export of commit 5dc7a5a (whose
+testbench adds the full run's response-queue phase) with the same layout, views and GDS, also passed
+every check, in 78 minutes::
 
-    PASS  slack        36 of 36 items passed, 3753 s
-    PASS  coverage     3 of 3 items passed, 3855 s
-    PASS  power        3 of 3 items passed, 3871 s
-    PASS  bench        15 of 15 items passed, 3929 s
+    PASS  routing      6 of 6 items passed, 4138 s
+    PASS  drc          3 of 3 items passed, 4454 s
+    PASS  gatesim      24 of 24 items passed, 4482 s
+    PASS  mutants      2 of 2 items passed, 4664 s
+    SIGNOFF PASS chp_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The plane's sign-off (run P11) reads this second run for its ``levels`` check.
 
 Not checked here: the top's LVS against the new GDS, and flat timing across both levels, which
 belong to the top's next run. The DRC deck ran on 36 of the die's 100 windows, as in run 012, while
