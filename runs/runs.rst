@@ -43,4 +43,5 @@ P10   0e913fe      eco        +33.5     0         +5.1      0         0         
 P10   0e913fe      sign-off   +26.7     0         +3.7      n/a       6,911      8,556.3 plane, slack, electrical, parasitics, placement pass; every marker is at a partition's obstruction, 0 with pins open
 C02   72bbd88      flat SS    +49.6     0         +28.5     n/a       n/a        8,556.3 both final layouts, own checks; insertion 659.3 ps over 600 (C02_own_checks.rst)
 C02   72bbd88      flat FF    +340.8    0         -0.7      n/a       n/a        8,556.3 both final layouts, one partition-to-top path at -0.7 ps
+P11   ffcb37f      sign-off   +26.7     0         +3.7      n/a       0          8,556.3 plane whole sign-off, FAIL on ir (3.1%), drc (grid vias), record; routing passes with the new abstract (P11_plane_signoff.rst)
 ===== ============ ========== ========= ========= ========= ========= ========== ===================================
