@@ -44,4 +44,5 @@ P10   0e913fe      sign-off   +26.7     0         +3.7      n/a       6,911     
 C02   72bbd88      flat SS    +49.6     0         +28.5     n/a       n/a        8,556.3 both final layouts, own checks; insertion 659.3 ps over 600 (C02_own_checks.rst)
 C02   72bbd88      flat FF    +340.8    0         -0.7      n/a       n/a        8,556.3 both final layouts, one partition-to-top path at -0.7 ps
 P11   ffcb37f      sign-off   +26.7     0         +3.7      n/a       0          8,556.3 plane whole sign-off, FAIL on ir (3.1%), drc (grid vias), record; routing passes with the new abstract (P11_plane_signoff.rst)
+015   0d6f914      freeze     n/a       n/a       n/a       n/a       n/a        RTL freeze: 177,428 synthesized, 212,971 placed, 256,718 routed cells; die 514.4 x 262.2 um (015_rtl_freeze.rst)
 ===== ============ ========== ========= ========= ========= ========= ========== ===================================
