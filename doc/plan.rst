@@ -548,10 +548,15 @@ band's rails. Macro power is taken as 1.2 mW per 128x64 and 0.8 mW per
    8 x (4 x 1.2 + 0.8) = 8 x 5.6 = 44.8 mW
 
 Each partition has M1 and M2 rails and M5 straps that cross the macros'
-M4 supply stripes. The top has M8 and M9 straps over the whole L except
-the notch, joined to the partitions' M5 straps and the band's rails by via
-stacks. The logic's power comes from the workload run's activity. The bump
-plan is to come.
+M4 supply stripes. The top has M9 straps over the whole L except the
+notch, 1.6 um wide on a 5.4 um pitch for each net, which drop one-cut via
+stacks onto the band's rails. Over each partition, M8 straps 0.6 um wide
+come in groups of two pairs, 1.0 um apart, one group every 10.8 um and
+centred on the partition; they join the partition's M5 straps through
+stacks of V5, V6 and V7 eight cuts tall, whose M6 pads stay within the
+640 nm that M6 allows, and M9 above them. The V6 cuts of the stacks stand
+78 nm apart, against the 45 nm spacing rule. The logic's power comes from
+the workload run's activity. The bump plan is to come.
 
 Sign-off
 --------

@@ -178,13 +178,36 @@ proc report_taps {file} {
 
 # the cells on each link port's path to its partition: the port's buffer and whatever repair has put
 # beside it. Repair's new cells join no group and were legalised in the band, across the partition
-# from their pin, so every one joins the strips' fence before the cells are placed again.
+# from their pin, so every one joins the strips' fence before the cells are placed again. A cell that
+# joins is first moved into its port's strip, at the port's x: left where repair put it, over a
+# partition, the legaliser took it to the nearest site of the fence, which for hold buffers of north
+# link inputs lay in the south strip, 260 um from their port, and cost those paths up to 170 ps.
 proc plane_strip_cells {} {
   set block [ord::get_db_block]
   set group [$block findGroup strips]
+  set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set die [$block getDieArea]
+  set south_bottom [$die yMax]
+  set north_top [$die yMin]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      set south_bottom [expr {min($south_bottom, [$box yMin])}]
+    } else {
+      set north_top [expr {max($north_top, [$box yMax])}]
+    }
+  }
   set joined 0
   foreach port [$block getBTerms] {
     if {![string match lnk* [$port getName]]} continue
+    set pin [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set port_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {([$pin yMin] + [$pin yMax]) / 2 > ([$die yMin] + [$die yMax]) / 2} {
+      set strip_y [expr {($north_top + [$die yMax]) / 2 - $site_height / 2}]
+    } else {
+      set strip_y [expr {([$die yMin] + $south_bottom) / 2 - $site_height / 2}]
+    }
     set nets [list [$port getNet]]
     set seen {}
     while {[llength $nets]} {
@@ -201,6 +224,7 @@ proc plane_strip_cells {} {
         if {[llength $signals] != 2} continue
         if {[$inst getGroup] eq "NULL"} {
           $group addInst $inst
+          $inst setLocation [expr {$port_x - [[$inst getMaster] getWidth] / 2}] $strip_y
           incr joined
         }
         foreach other $signals {

@@ -16,26 +16,70 @@ add_pdn_stripe -grid plane -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid plane -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid plane -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid plane -layers {M1 M2}
-# the rails reach M9 through stacks two cuts wide. Stacks as wide as the 1.6 um strap put a pad
+# the rails reach M9 through stacks one cut wide. Stacks as wide as the 1.6 um strap put a pad
 # on M3 to M8 at every rail, which closed the strap's column to routing every 5.4 um along the band
-# and left detailed routing 1,462 violations beside them.
-add_pdn_connect -grid plane -layers {M2 M9} -max_columns 2
+# and left detailed routing 1,462 violations beside them. Two cuts stood 34 nm apart on V6, where
+# the rule asks 45 nm (V6.S.1-2-3).
+add_pdn_connect -grid plane -layers {M2 M9} -max_columns 1
 
-# M8 straps over the partitions, down to their M5 straps and up to M9. They are centred on
-# the partition so that none runs past its edge into the rows. M8 over the band's rails would
-# sit in the core grid, where pdngen takes every rail between two M8 straps for an unjoined
-# channel (PDN-0179) although the rails are joined to M9, so the band has M9 alone.
+# M8 straps over the partitions, down to their M5 straps and up to M9. They come in groups of
+# pairs, VSS VDD VSS VDD ..., one group every 10.8 um, centred on the partition so that none runs
+# past its edge into the rows. M8 over the band's rails would sit in the core grid, where pdngen
+# takes every rail between two M8 straps for an unjoined channel (PDN-0179) although the rails are
+# joined to M9, so the band has M9 alone.
+# Sign-off's drop analysis draws each partition's current at the middle of its M5 supply pins,
+# 0.12 um wide and 3.86 ohm/um, so the drop is set by the M5 between that point and the nearest
+# crossings of its net. With one 1.6 um strap of each net every 10.8 um the nearest crossing lay
+# 2.5 to 2.9 um away and the drop was 3.1 to 3.4%. A group of three pairs puts crossings of each net
+# 0.8, 2.4 and 4.0 um from the middle, on alternate sides. Every crossing is a stack of V5, V6 and
+# V7 eight cuts tall, whose M6 pad stays within 640 nm (M6.W.2); M8 straps stand 1.0 um apart
+# (M8.S.8).
 set block [ord::get_db_block]
 set port_height [expr {[[[ord::get_db] findMaster $partition_master] getHeight] / double([$block getDbUnitsPerMicron])}]
-set pairs [expr {int($port_height / $strap_pitch)}]
-set pattern [expr {($pairs - 1) * $strap_pitch + $strap_pitch / 2 + $strap_width}]
+set group_step [expr {$partition_strap_width + $partition_strap_gap}]
+set group_height [expr {2 * $partition_strap_pairs * $group_step - $partition_strap_gap}]
+set groups [expr {int(($port_height - $group_height) / $partition_group_pitch) + 1}]
+set first [expr {($port_height - ($groups - 1) * $partition_group_pitch - $group_height) / 2}]
 define_pdn_grid -name partitions -macro -cells $partition_master
-add_pdn_stripe -grid partitions -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
-  -offset [expr {($port_height - $pattern) / 2}]
-add_pdn_connect -grid partitions -layers {M5 M8}
+for {set pair 0} {$pair < $partition_strap_pairs} {incr pair} {
+  add_pdn_stripe -grid partitions -layer M8 -width $partition_strap_width -spacing $partition_strap_gap \
+    -pitch $partition_group_pitch -offset [expr {$first + 2 * $pair * $group_step}] -number_of_straps $groups
+}
+# V6 cuts stand at least 45 nm apart (V6.S.1-2-3): a cut pitch of 78 nm
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch {0.114 0.114}
 
+# In the strips of port buffers between the partitions and the die's edges, the rails reach M9 under
+# one strap pair in two, as on a pitch of 10.8 um: a keep-out on M4 under the others, taken away
+# once the grid is built, leaves their stacks out. Under every strap, the stacks' pads on M2 to M8
+# left the router 57 to 78 violations among the port buffers, where the link pins are densest.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set south_bottom [$die yMax]
+set north_top [$die yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set south_bottom [expr {min($south_bottom, [$box yMin])}]
+  } else {
+    set north_top [expr {max($north_top, [$box yMax])}]
+  }
+}
+set keepouts {}
+set m4 [[$block getTech] findLayer M4]
+set half [expr {round($strap_width / 2 * $dbu)}]
+for {set k 0} {$strap_offset + $k * $strap_pitch / 2 < [$die xMax] / double($dbu)} {incr k} {
+  if {($k / 2) % 2 == 0} continue
+  set x [expr {round(($strap_offset + $k * $strap_pitch / 2) * $dbu)}]
+  foreach {y1 y2} [list [$die yMin] $south_bottom $north_top [$die yMax]] {
+    lappend keepouts [odb::dbObstruction_create $block $m4 [expr {$x - $half}] $y1 [expr {$x + $half}] $y2]
+  }
+}
+
 pdngen -failed_via_report $build/reports/pdn.failed_vias.rpt
+foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }
+puts "pdn: [llength $keepouts] keep-outs under M9 straps in the strips, taken away after the grid"
 
 # rows under the partitions, channels and halos, each under a blockage, so that the row stack runs
 # through the core without a gap, as legality checks expect: on rows in the band and the strips alone,

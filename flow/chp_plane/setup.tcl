@@ -26,11 +26,18 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # power grid
-# straps of 1.6 um on a 10.8 um pitch for each net on M8 and M9; M9 takes the bumps
+# M9 takes the bumps: straps of 1.6 um for each net on a 5.4 um pitch, 1.1 um apart (M9.S.8 asks
+# 1.0 um beside an edge of 1 um or more)
 set strap_width 1.6
-set strap_pitch 10.8
+set strap_pitch 5.4
 set strap_offset 2.7
 set rail_width 0.018
+# M8 over the partitions: groups of three pairs of 0.6 um straps, 1.0 um apart (M8.S.8), on a 10.8 um
+# pitch. A strap of 0.6 um keeps the M6 pad of each via stack below it within 640 nm (M6.W.2).
+set partition_group_pitch 10.8
+set partition_strap_width 0.6
+set partition_strap_gap 1.0
+set partition_strap_pairs 3
 
 # scan
 # chains 8 and 9 run through the top's own flops of core_clk and ahb_clk, in strips of 20 um
