@@ -45,4 +45,7 @@ C02   72bbd88      flat SS    +49.6     0         +28.5     n/a       n/a       
 C02   72bbd88      flat FF    +340.8    0         -0.7      n/a       n/a        8,556.3 both final layouts, one partition-to-top path at -0.7 ps
 P11   ffcb37f      sign-off   +26.7     0         +3.7      n/a       0          8,556.3 plane whole sign-off, FAIL on ir (3.1%), drc (grid vias), record; routing passes with the new abstract (P11_plane_signoff.rst)
 015   0d6f914      freeze     n/a       n/a       n/a       n/a       n/a        RTL freeze: 177,428 synthesized, 212,971 placed, 256,718 routed cells; die 514.4 x 262.2 um (015_rtl_freeze.rst)
+P12   0d6f914      eco        -85.6     -1,205.9  +2.6      0         65         n/a        plane, M8 groups of 0.48 um straps 0.2 um apart; M8.S.8 in a deck clip (P12_plane_grid.rst)
+P12   0d6f914      eco        -146.8    n/a       +4.6      0         0          n/a        plane, M9 on 5.4 um, strip keep-outs; north hold buffers in the south strip
+P12   0d6f914      eco        +51.7     0         +4.6      0         0          8,561.9    plane, repair cells moved to their port's strip; kept, rebuilt at 49c76a5 (same DEF)
 ===== ============ ========== ========= ========= ========= ========= ========== ===================================
