@@ -203,6 +203,15 @@ fed by the top's via stacks along its length. Macro power is taken as
 1.2 mW per 128x64 and 0.8 mW per 64x64, 5.6 mW per partition and 44.8 mW
 in all. The logic's power comes from the workload run's activity.
 
+Sign-off's drop analysis of the top draws each partition's current, as
+its own sign-off run measured it (35.1 mW), at the middle of each of its
+19 M5 supply pins. The top's share is then spent mostly in the 0.12 um M5
+between that point and the nearest crossings of its net with the top's M8
+straps, at 3.86 ohm/um, and in the via stacks there. With one 1.6 um M8
+strap of each net every 10.8 um that was 3.1 to 3.4% (run P11). The grid
+now puts crossings of each net 0.8, 2.4 and 4.0 um from the middle of the
+pins, and M9 straps every 5.4 um for each net (run P12).
+
 Clock insertion
 ---------------
 

@@ -36,7 +36,8 @@ Pins
      - notch, south edge
      -
    * - supplies
-     - M9 straps over the whole L except the notch
+     - M9 straps over the whole L except the notch, 1.6 um wide, one of
+       each net every 5.4 um
      - bump plan to come
 
 Signal pins are on M5 and M7, and no pin or strap lies inside the notch.

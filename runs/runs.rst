@@ -48,4 +48,6 @@ P11   ffcb37f      sign-off   +26.7     0         +3.7      n/a       0         
 P12   0d6f914      eco        -85.6     -1,205.9  +2.6      0         65         n/a        plane, M8 groups of 0.48 um straps 0.2 um apart; M8.S.8 in a deck clip (P12_plane_grid.rst)
 P12   0d6f914      eco        -146.8    n/a       +4.6      0         0          n/a        plane, M9 on 5.4 um, strip keep-outs; north hold buffers in the south strip
 P12   0d6f914      eco        +51.7     0         +4.6      0         0          8,561.9    plane, repair cells moved to their port's strip; kept, rebuilt at 49c76a5 (same DEF)
+C03   49c76a5      flat SS    +69.2     0         +30.8     n/a       n/a        8,561.9    both final layouts with the grid of P12, own checks; insertion 664.8 ps (C03_own_checks.rst)
+C03   49c76a5      flat FF    +339.0    0         -3.7      n/a       n/a        8,561.9    two partition-to-top paths at -3.7 ps; top hold buffers 10.55%
 ===== ============ ========== ========= ========= ========= ========= ========== ===================================
