@@ -41,11 +41,10 @@ set group_height [expr {2 * $partition_strap_pairs * $group_step - $partition_st
 set groups [expr {int(($port_height - $group_height) / $partition_group_pitch) + 1}]
 set first [expr {($port_height - ($groups - 1) * $partition_group_pitch - $group_height) / 2}]
 define_pdn_grid -name partitions -macro -cells $partition_master
-# one definition for the whole group: pdngen leaves out a strap that stands 1.0 um or less from a strap
-# of another definition, and with one definition a pair it had kept only the first pair's VSS strap,
-# which left VSS at 4.52% in run P13
-add_pdn_stripe -grid partitions -layer M8 -width $partition_strap_width -spacing $partition_strap_gap \
-  -nets [lrepeat $partition_strap_pairs VSS VDD] -pitch $partition_group_pitch -offset $first -number_of_straps $groups
+for {set pair 0} {$pair < $partition_strap_pairs} {incr pair} {
+  add_pdn_stripe -grid partitions -layer M8 -width $partition_strap_width -spacing $partition_strap_gap \
+    -pitch $partition_group_pitch -offset [expr {$first + 2 * $pair * $group_step}] -number_of_straps $groups
+}
 # V6 cuts stand at least 45 nm apart (V6.S.1-2-3): a cut pitch of 78 nm
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch {0.114 0.114}
