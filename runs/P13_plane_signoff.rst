@@ -81,7 +81,10 @@ the first and second pairs' VDD straps. One definition with the nets VSS VDD VSS
 all 27 straps of each net (trial at commit 688b792). That layout met setup (+8.8 ps at SS) and hold
 (+4.7 ps at FF), but the router left 34 violations in the port-buffer strips beside the densest link
 pins of ``u_port0`` and ``u_port5``, so it was taken back (commit e7bafc2) and the VSS drop stays
-open. Six more calls of the router on that layout, in place of two, left 25. ``make chp_plane-gds`` at
+open. Six more calls of the router on that layout, in place of two, left 25. A further trial, with
+every VSS strap built and the rails' stacks in the strips under only one strap pair in four, routed to 0
+violations, with setup +49.9 ps at SS and hold +1.1 ps at FF after two routed rounds of hold repair
+(11,777 hold buffers, 960.2 um2); it has had no sign-off run and is not in the flow. ``make chp_plane-gds`` at
 commit e7bafc2 rebuilds the layout that this run judged (the same DEF, sha256 28aabf9c...).
 
 Not run or not judged

@@ -52,4 +52,5 @@ C03   49c76a5      flat SS    +69.2     0         +30.8     n/a       n/a       
 C03   49c76a5      flat FF    +339.0    0         -3.7      n/a       n/a        8,561.9    two partition-to-top paths at -3.7 ps; top hold buffers 10.55%
 P13   49c76a5      sign-off   +67.0     0         +5.0      n/a       0          8,561.9    plane whole sign-off, FAIL on VSS drop (4.52%) alone; drc, routing and 25 more pass (P13_plane_signoff.rst)
 P13   688b792      eco        +8.8      0         +4.7      0         34         n/a        plane, every VSS strap built; 34 router violations in the strips, taken back
+P13   688b792+wt   eco        +49.9     0         +1.1      0         0          n/a        plane, every VSS strap built, strip stacks under one pair in four; no sign-off yet
 ===== ============ ========== ========= ========= ========= ========= ========== ===================================
