@@ -79,10 +79,11 @@ set place_density 0.62
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN*}
 
 # clock tree
-# a BUFx12 root over BUFx4 and BUFx8 levels puts the registers about 320 ps behind the pin at the
-# slow corner, the partition's share of the insertion
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+# a BUFx16f root over BUFx6f to BUFx16f levels puts the registers 245 to 257 ps behind the pin at the
+# slow corner at placement, in 311 buffers. A BUFx12 root over BUFx4 and BUFx8 levels took 634 buffers
+# and eight levels, and 322 to 346 ps, which left the plane's insertion over 600 ps.
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_buffers {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_skew_limit 30.0
 set clock_macro_pins {rclk wclk}
 
