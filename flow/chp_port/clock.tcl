@@ -30,7 +30,11 @@ foreach macro [block_instances] {
 
 # setup, then hold at both corners
 repair_timing -setup -skip_pin_swap
+# hold takes the delay cells, which the platform's bar on *xp* cells leaves out
+set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_R}]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

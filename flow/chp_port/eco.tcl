@@ -90,7 +90,10 @@ if {!$repaired} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -skip_pin_swap
+  set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_R}]
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $eco_hold_margin
+  set_dont_use $hold_cells
 
   # only new and resized cells move
   set locked {}

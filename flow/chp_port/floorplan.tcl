@@ -60,6 +60,65 @@ foreach region $pin_exclude {
 }
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers {*}$exclusions
 
+# The link pins are spread evenly over their ranges, clear of the straps, in the order that the pin
+# placer chose. Placed by wire length alone, 96 of the 182 receive pins stood within 10 um, and the
+# top's port buffers under the clusters took up to 79% of the strip's horizontal tracks.
+proc allowed_spans {edge begin end} {
+  global pin_exclude
+  set spans [list [list $begin $end]]
+  foreach region $pin_exclude {
+    regexp {^(\w+):([-0-9.e]+)-([-0-9.e]+)$} $region -> side low high
+    if {$side ne $edge} continue
+    set cut {}
+    foreach span $spans {
+      lassign $span a b
+      if {$high <= $a || $low >= $b} {
+        lappend cut $span
+        continue
+      }
+      if {$low > $a} { lappend cut [list $a $low] }
+      if {$high < $b} { lappend cut [list $high $b] }
+    }
+    set spans $cut
+  }
+  return $spans
+}
+
+foreach group $pin_groups {
+  lassign $group edge begin end patterns
+  if {$edge ne "bottom"} continue
+  set pins {}
+  foreach port [get_ports $patterns] {
+    set term [$block findBTerm [get_full_name $port]]
+    set shape [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+    lappend pins [list [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}] [$term getName] $shape]
+  }
+  set spans [allowed_spans $edge $begin $end]
+  set length 0.0
+  foreach span $spans { set length [expr {$length + [lindex $span 1] - [lindex $span 0]}] }
+  set count [llength $pins]
+  set index 0
+  foreach pin [lsort -real -index 0 $pins] {
+    lassign $pin old_x name shape
+    set along [expr {($index + 0.5) * $length / $count}]
+    foreach span $spans {
+      lassign $span a b
+      if {$along <= $b - $a} break
+      set along [expr {$along - ($b - $a)}]
+    }
+    set layer [$shape getTechLayer]
+    set grid [$block findTrackGrid $layer]
+    set offset [expr {[lindex [$grid getGridX] 0] / double($dbu)}]
+    set pitch [expr {([lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]) / double($dbu)}]
+    set x [expr {$offset + round(($a + $along - $offset) / $pitch) * $pitch}]
+    set y [expr {([$shape yMin] + [$shape yMax]) / 2.0 / $dbu}]
+    place_pin -pin_name $name -layer [$layer getName] -location [list $x $y] \
+      -pin_size [list [expr {[$shape getDX] / double($dbu)}] [expr {[$shape getDY] / double($dbu)}]]
+    incr index
+  }
+  puts "floorplan: $count pins of [lindex $patterns 0] spread over [format %.1f $length] um"
+}
+
 # scan flops
 scan_swap_flops $scan_enable
 

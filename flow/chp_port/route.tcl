@@ -16,7 +16,10 @@ if {$stage eq "grt"} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -skip_pin_swap
+  set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_R}]
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_cells
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $build/reports/grt.congestion.rpt
