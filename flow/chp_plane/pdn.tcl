@@ -41,18 +41,20 @@ set group_height [expr {2 * $partition_strap_pairs * $group_step - $partition_st
 set groups [expr {int(($port_height - $group_height) / $partition_group_pitch) + 1}]
 set first [expr {($port_height - ($groups - 1) * $partition_group_pitch - $group_height) / 2}]
 define_pdn_grid -name partitions -macro -cells $partition_master
-for {set pair 0} {$pair < $partition_strap_pairs} {incr pair} {
-  add_pdn_stripe -grid partitions -layer M8 -width $partition_strap_width -spacing $partition_strap_gap \
-    -pitch $partition_group_pitch -offset [expr {$first + 2 * $pair * $group_step}] -number_of_straps $groups
-}
+# one definition for the whole group: pdngen leaves out a strap that stands 1.0 um or less from a strap
+# of another definition, and with one definition a pair it had kept only the first pair's VSS strap,
+# which left VSS at 4.52% in run P13
+add_pdn_stripe -grid partitions -layer M8 -width $partition_strap_width -spacing $partition_strap_gap \
+  -nets [lrepeat $partition_strap_pairs VSS VDD] -pitch $partition_group_pitch -offset $first -number_of_straps $groups
 # V6 cuts stand at least 45 nm apart (V6.S.1-2-3): a cut pitch of 78 nm
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # In the strips of port buffers between the partitions and the die's edges, the rails reach M9 under
-# one strap pair in two, as on a pitch of 10.8 um: a keep-out on M4 under the others, taken away
+# one strap pair in four, as on a pitch of 21.6 um: a keep-out on M4 under the others, taken away
 # once the grid is built, leaves their stacks out. Under every strap, the stacks' pads on M2 to M8
-# left the router 57 to 78 violations among the port buffers, where the link pins are densest.
+# left the router 57 to 78 violations among the port buffers, where the link pins are densest, and
+# under one pair in two, 25 to 34 once every VSS strap of the partitions' M8 groups was built.
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set south_bottom [$die yMax]
@@ -70,7 +72,7 @@ set keepouts {}
 set m4 [[$block getTech] findLayer M4]
 set half [expr {round($strap_width / 2 * $dbu)}]
 for {set k 0} {$strap_offset + $k * $strap_pitch / 2 < [$die xMax] / double($dbu)} {incr k} {
-  if {($k / 2) % 2 == 0} continue
+  if {($k / 2) % 4 == 0} continue
   set x [expr {round(($strap_offset + $k * $strap_pitch / 2) * $dbu)}]
   foreach {y1 y2} [list [$die yMin] $south_bottom $north_top [$die yMax]] {
     lappend keepouts [odb::dbObstruction_create $block $m4 [expr {$x - $half}] $y1 [expr {$x + $half}] $y2]
