@@ -61,6 +61,27 @@ if {$stage eq "place_gp"} {
   fence strips [list [list [$die xMin] [$die yMin] [$die xMax] $south_bottom] \
     [list [$die xMin] $north_top $north_east [$die yMax]]] $link_buffers
 
+  # Each link buffer stands under its die pin, in the middle of the strip, and is held there through
+  # global placement, to be legalized from there. Spread over the strip by the placer's density, the
+  # buffers stood a median 14.9 um from their pins, and the link nets' runs along the strip took up to
+  # 79% of its horizontal tracks.
+  foreach port [$block getBTerms] {
+    if {![string match lnk* [$port getName]]} continue
+    set pin [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set port_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$pin yMin] > ([$die yMin] + [$die yMax]) / 2} {
+      set strip_y [expr {($north_top + [$die yMax] - $row) / 2}]
+    } else {
+      set strip_y [expr {([$die yMin] + $south_bottom - $row) / 2}]
+    }
+    foreach iterm [[$port getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      $inst setLocation [expr {$port_x - [[$inst getMaster] getWidth] / 2}] $strip_y
+      $inst setPlacementStatus FIRM
+    }
+  }
+
   # the centre fence stays off. It packs the centre units and their logic at the fence's density
   # and piles their neighbours against its edges while the rest of the band stays empty, and
   # detailed routing then left 102,430 violations there.
@@ -145,6 +166,7 @@ if {$stage eq "place_gp"} {
   # routability-driven as well: with the band at 60 um the last overflow of global routing is a few
   # crowded spots at the partitions' pin edges, which its cell inflation spreads
   global_placement -timing_driven -routability_driven -density $place_density
+  foreach inst $link_buffers { $inst setPlacementStatus PLACED }
 
   # chains by location, one for each of the top's clocks
   foreach {chain clock} $scan_chains {
