@@ -58,24 +58,28 @@ set port_rows 8
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
 
 # clock tree
-# the H-tree runs on M6 and M7 between INVx11 stages, whose input matches the partition's clock pin
-# (5.9 against 6.2 fF), in branch hops of at most 52 um and trunk hops of at most 80 um. The top's
-# tap stands 14 rows above the centre of the partitions' taps, in the fence's window.
+# the H-tree runs on M6 and M7 between LVT INVx11 stages, whose input matches the partition's clock
+# pin (5.9 against 6.2 fF), in branch hops of at most 70 um and trunk hops of at most 80 um. RVT stages
+# in hops of 52 um took 280 to 293 ps from the pin to the taps at the slow corner, which left the
+# insertion over 600 ps. Fewer hops than four leave the short branches no way to take up the longest
+# branch's length inside the band. The top's tap stands 14 rows above the centre of the partitions'
+# taps, in the fence's window.
 set htree_layers M6-M7
-set htree_inverter INVx11_ASAP7_75t_R
-set htree_root_buffer BUFx12_ASAP7_75t_R
+set htree_inverter INVx11_ASAP7_75t_L
+set htree_root_buffer BUFx12_ASAP7_75t_L
 # the trunk's last stage drives the nine branch inverters at the centre
-set htree_centre_inverter CKINVDCx20_ASAP7_75t_R
-set htree_hop 52.0
+set htree_centre_inverter CKINVDCx20_ASAP7_75t_L
+set htree_hop 70.0
 set trunk_hop 80.0
 set top_tap_rows 14
 set tap_rows 3
 set clock_wire_layer M6
-# the top's tree spans the band, 514 um, and takes strong buffers to stay near the partition's
-# insertion (320 against 390 ps with BUFx4 and BUFx8 at the slow corner). A limit of 45 ps lets it
-# balance the clock gates' branches without stretching the rest.
-set clock_root_buffer BUFx16f_ASAP7_75t_R
-set clock_buffers {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+# the top's tree spans the band, 514 um, and takes strong LVT buffers to stay near the partition's
+# insertion: 253 to 265 ps at placement at the slow corner, against 245 to 257 ps in the partition.
+# RVT buffers of BUFx8 to BUFx16f took 316 to 338 ps, and BUFx4 and BUFx8 390 ps. A limit of 45 ps
+# lets it balance the clock gates' branches without stretching the rest.
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_skew_limit 45.0
 # the top's registers wait behind its tap for the partition's own insertion, in steps of one buffer,
 # which adds about 40 ps behind the tap
