@@ -5,6 +5,7 @@ source flow/chp_plane/setup.tcl
 set ::clock_tree_built 1
 load_stage route {extract_parasitics -for_timing -ext_model_file $extraction_rules}
 set_dont_use $dont_use
+set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_R}]
 set_routing_layers -signal $signal_layers -clock $htree_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -25,7 +26,10 @@ remove_fillers
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set snapshot [plane_cell_snapshot]
   global_route -start_incremental
+  # hold takes the delay cells, as at global route
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $eco_hold_margin
+  set_dont_use $hold_cells
   plane_strip_cells
   detailed_placement
   plane_unroute_changed $snapshot

@@ -34,7 +34,12 @@ if {$stage eq "grt"} {
   # without margin here, and with its margin once routed.
   global_route -start_incremental
   repair_timing -setup
+  # hold takes the delay cells, which the platform's bar on *xp* cells leaves out: with buffers alone
+  # it took 7,393 cells and 597 um2 here, with the delay cells 3,557 and 265 um2
+  set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_R}]
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin 0
+  set_dont_use $hold_cells
   plane_strip_cells
   detailed_placement
   check_placement -verbose
