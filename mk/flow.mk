@@ -156,8 +156,9 @@ $(1)-grt: $(BUILD)/$(1)/grt.odb
 $(1)-route: $(BUILD)/$(1)/route.odb
 $(1)-eco: $(BUILD)/$(1)/eco.odb
 $(1)-gds: $(BUILD)/$(1)/final/gds.done
+# the check writes no file of its target's name, so it runs at every call
 $(1)-equivalence: $(BUILD)/$(1)/place_gp.odb
-	$$(MAKE) --no-print-directory -B $(BUILD)/$(1)/place_gp.eq
+	$$(MAKE) --no-print-directory $(BUILD)/$(1)/place_gp.eq
 $(1)-check-floorplan: $(BUILD)/$(1)/place_dp.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/$(1)/place_dp.def --setup flow/$(1)/setup.tcl \
 	  $$(addprefix --lef ,$(FLOW_LEFS)) $$($(1)_CHECK_ARGS)
