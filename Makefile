@@ -5,7 +5,12 @@ JOBS ?= 8
 PLANE_JOBS ?= 4
 
 .PHONY: all check ci ci-bench ci-bench-port ci-bench-plane ci-layout ci-early signoff signoff-port signoff-plane bench-signoff clean
-CI_JOBS ?= 4
+
+# CI runs at pinned thread counts, 8 in all, in two lanes: the plane's testbench checks, whose mutants take
+# longest, and the partition's followed by the layout checks
+CI_PLANE_JOBS ?= 5
+CI_PORT_JOBS ?= 3
+CI_LAYOUT_THREADS ?= 3
 
 all: ci
 
@@ -20,11 +25,12 @@ bench-signoff:
 # CI: the testbench with coverage and mutants on both levels, beside the partition's flow through placement, its
 # equivalence and floorplan checks, and the early sign-off of both levels
 ci:
-	@$(MAKE) --no-print-directory ci-bench > $(BUILD)/ci-bench.log 2>&1 & bench=$$!; \
-	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
-	wait $$bench; status=$$?; cat $(BUILD)/ci-bench.log; \
-	echo "ci-layout exit $$layout, ci-bench exit $$status"; \
-	test $$layout -eq 0 -a $$status -eq 0
+	@$(MAKE) --no-print-directory ci-bench-plane > $(BUILD)/ci-bench-plane.log 2>&1 & plane=$$!; \
+	$(MAKE) --no-print-directory ci-bench-port; port=$$?; \
+	$(MAKE) --no-print-directory ci-layout THREADS=$(CI_LAYOUT_THREADS); layout=$$?; \
+	wait $$plane; status=$$?; cat $(BUILD)/ci-bench-plane.log; \
+	echo "ci-bench-port exit $$port, ci-layout exit $$layout, ci-bench-plane exit $$status"; \
+	test $$port -eq 0 -a $$layout -eq 0 -a $$status -eq 0
 
 ci-bench:
 	@$(MAKE) --no-print-directory ci-bench-port > $(BUILD)/ci-bench-port.log 2>&1 & port=$$!; \
@@ -33,19 +39,19 @@ ci-bench:
 	test $$plane -eq 0 -a $$status -eq 0
 
 ci-bench-port:
-	$(SIGNOFF) run signoff/chp_port.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/chp_port.ci
+	$(SIGNOFF) run signoff/chp_port.toml --only lock,design,bench,coverage,mutants -j $(CI_PORT_JOBS) --out $(BUILD)/signoff/chp_port.ci
 
 ci-bench-plane:
-	$(SIGNOFF) run signoff/chp_plane.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/chp_plane.ci
+	$(SIGNOFF) run signoff/chp_plane.toml --only lock,design,bench,coverage,mutants -j $(CI_PLANE_JOBS) --out $(BUILD)/signoff/chp_plane.ci
 
 ci-layout: ci-flow ci-equivalence ci-floorplan ci-early check-reset-x check-reset-x-cases check-flat-timing-cases check-clock-tree-cases
 
 # the top is synthesized against views of the placed partition, since CI routes nothing
 ci-early: ci-flow
-	$(SIGNOFF) run signoff/chp_port.toml --early $(BUILD)/chp_port/place_gp.def --out $(BUILD)/signoff/chp_port.early
+	$(SIGNOFF) run signoff/chp_port.toml --early $(BUILD)/chp_port/place_gp.def -j $(THREADS) --out $(BUILD)/signoff/chp_port.early
 	$(MAKE) --no-print-directory chp_port-views chp_port_VIEW_STAGE=place_dp
 	$(MAKE) --no-print-directory chp_plane-synth chp_port_VIEW_STAGE=place_dp
-	$(SIGNOFF) run signoff/chp_plane.toml --early $(BUILD)/chp_plane/synth.v --out $(BUILD)/signoff/chp_plane.early
+	$(SIGNOFF) run signoff/chp_plane.toml --early $(BUILD)/chp_plane/synth.v -j $(THREADS) --out $(BUILD)/signoff/chp_plane.early
 
 # whole sign-off, one level at a time, partition first: each level is built to GDS, judged, and the
 # own checks then read both sign-off runs. A failing level still lets the rest run, and fails the target.
