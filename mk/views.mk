@@ -103,6 +103,27 @@ $(VIEWS)/SHA256SUMS: $(VIEW_FILES) scripts/check_views.py
 	@$(VIEW_CHECK) --views $(VIEWS) > $(VIEWS)/logs/check.log 2>&1; status=$$?; cat $(VIEWS)/logs/check.log; exit $$status
 	@cd $(VIEWS) && sha256sum $(patsubst $(VIEWS)/%,%,$(VIEW_FILES)) > SHA256SUMS.part && mv SHA256SUMS.part SHA256SUMS
 
+# each level timed from its views alone by the open timer, with the standard cells' and the
+# partition's Liberty: a reading of the hand-off as the integrator has it, one session at a time
+view_cells = $(subst _SS_,_$(signoff_corner_$(1))_,$(CELL_LIBS) $(if $(filter chp_plane,$(2)),$(subst _RVT_,_LVT_,$(CELL_LIBS))))
+view_timing_libs = $(call view_cells,$(1),$(2)) \
+  $(if $(filter chp_plane,$(2)),$(VIEWS)/chp_port/chp_port_$(1).lib,$(MACRO_LIBS))
+VIEW_TIMING = $(foreach level,$(VIEW_LEVELS),$(foreach corner,slow fast,$(foreach mode,func shift,\
+  $(VIEWS)/logs/timing.$(level).$(mode).$(corner).log)))
+define view_timing
+$(VIEWS)/logs/timing.$(1).$(2).$(3).log: $(VIEW_FILES) scripts/views_timing.tcl
+	@VIEWS=$(VIEWS) VIEW_LEVEL=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_LIBS="$(call view_timing_libs,$(3),$(1))" \
+	  sta -no_init -exit scripts/views_timing.tcl > $$@.part 2>&1 || { tail -20 $$@.part; exit 1; }
+	@mv $$@.part $$@
+endef
+$(foreach level,$(VIEW_LEVELS),$(foreach corner,slow fast,$(foreach mode,func shift,\
+  $(eval $(call view_timing,$(level),$(mode),$(corner))))))
+
+.PHONY: views-timing
+views-timing: $(VIEW_FILES)
+	@$(MAKE) --no-print-directory -j1 $(VIEW_TIMING)
+	@cat $(VIEW_TIMING) | grep "^timing " || { echo "no figures in the timing logs"; exit 1; }
+
 .PHONY: views views-files views-check-cases
 views:
 ifeq ($(VIEWS_SOURCE),$(BUILD))
