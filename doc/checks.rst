@@ -54,6 +54,11 @@ runs them and expects the failure with a given message.
      - unknown control outputs after reset, in four states
      - none
      - ``check-reset-x-cases``
+   * - ``views`` (its last step)
+     - the hand-off views of both levels against each other and against
+       the final layouts
+     - every view agrees
+     - ``views-check-cases``
 
 ``make -k checks`` runs them all, past a failing one, and
 ``make checks-cases`` runs every bad case.
@@ -184,3 +189,24 @@ in the simulator in four states (``tools/checks.mk``), and
 ``scripts/check_reset_x.py`` judges the simulator's status and the
 bench's closing line. The bad case is a copy of the partition's transmit
 unit whose request credit counter is not reset.
+
+Hand-off views
+--------------
+
+``scripts/check_views.py`` reads every view that ``make views`` writes
+and the final DEF of each level. The abstract must have exactly the
+netlist's ports as signal pins, each on the layer and at the place that
+the DEF gives and on the edge that the floorplan sets, obstructions over
+the whole outline but for the ways to the pins, and the DEF's straps as
+supply pins. The plane's abstract must also give the L as its outline and
+hold nothing in the notch. Each Liberty view must be its corner's library
+with one cell and the netlist's ports and directions, and each SPEF the
+level's with the same ports and no net that the netlist lacks, so that an
+extraction of an older layout fails. Each mode's constraints must create the
+level's clocks, name only its ports and pins and bound every port. The
+plane's netlist must place ``chp_port`` eight times without defining it,
+and its GDS must hold the partition's own layout, eight times, and no
+mask shape in the notch. The bad cases take a signal pin out of the
+plane's abstract, block the notch on M6 as the layout tool's abstract
+does, give the fast view the slow corner's voltage and rename one net in
+the partition's slow parasitics.

@@ -2,91 +2,391 @@ Integration notes
 =================
 
 ``chp_plane`` is one coherence plane, placed four times on the chip, once
-per address slice. Each plane is an L-shaped block of about 495 x 225 um
-around the chip's service controller, which fills its northeast notch.
-Eight socket link layers abut it, five along its south edge and three
+per address slice. Each plane is an L-shaped block whose bounding box is
+514.404 x 262.440 um. The chip's service controller fills the northeast
+notch, 203.796 x 101.250 um, so the L itself covers 114,366 um2. Eight
+socket link layers abut the plane, five along its south edge and three
 along the north edge of its west leg, and the service controller reaches
-its register port, clock, reset and test pins across the notch. The ports
-and registers are specified in the interface document. The floorplan is
-in the plane specification.
+the register port, clock, reset and test pins along the notch's south
+edge. The plane holds eight copies of the hardened partition ``chp_port``
+(``u_port0`` to ``u_port7``), which are delivered as views of their own.
+The ports and registers are specified in the interface document, and the
+floorplan in the plane specification.
+
+Views
+-----
+
+``make views`` writes the hand-off views of both levels under
+``build/views/``, one folder a level, checks them against each other and
+against the layouts they came from (``scripts/check_views.py``), and
+lists their checksums in ``SHA256SUMS``. By default the views come from
+the build folder's own layouts, and ``VIEWS_SOURCE`` names another build
+folder. ``make views-timing`` then times each level from its views alone
+in the open timer, as an integrator's timer reads them.
+
+The views listed here were made from the layouts that run P13 judged: the
+plane at commit 49c76a5 (final DEF sha256 ``28aabf9c...``) with the
+partition of run 014, and sign-off's extraction of run P13. They took 44
+to 63 s to make and check (``make views``), and the read-back took 6
+minutes (``make views-timing``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - File (each level in its folder)
+     - Corner or mode
+     - Made from
+   * - ``chp_port.gds``, ``chp_plane.gds``
+     -
+     - the final DEF with the cell layouts merged in by KLayout; the
+       plane's also holds the partition's GDS under ``chp_port``, placed
+       eight times (``chp_port-gds``, ``chp_plane-gds``)
+   * - ``chp_port.lef``
+     -
+     - the layout tool's abstract, every used layer closed over the die,
+       with a way cut to each signal pin (``chp_port-views``)
+   * - ``chp_plane.lef``
+     -
+     - the same abstract of the plane, clipped to the L, with a way cut to
+       each signal pin, the M8 straps added to the supply pins and the
+       outline as an ``OVERLAP`` polygon (``scripts/plane_abstract.py``)
+   * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - SS, TT, FF
+     - ``write_timing_model`` on the final layout with its own extraction,
+       one corner a session, from the ``func`` constraints without their
+       drivers and with ``scan_en`` and ``test_mode`` free; the plane reads
+       the partition's view of the same corner
+   * - ``<level>.v``
+     -
+     - the final netlist of the ECO stage, without power connections; the
+       plane's instantiates ``chp_port`` and does not define it
+   * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - SS, TT, FF
+     - sign-off's extraction of the final layout (runs 014 and P13); ASAP7
+       has one set of extraction rules, so the three files hold the same
+       values
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - ``func``, ``shift``
+     - the mode's constraints as the timer holds them once read on the
+       final layout at SS, written with ``write_sdc``
+
+The constraints files need none of the project's procedures. Their port
+budgets count from a named register clock pin near the mean arrival
+(``-reference_pin``), so they are read with the level's netlist. Times are
+in ps and loads in fF, the units of the cell libraries, and each file
+keeps its mode's case analysis, drivers and loads.
+
+The timing views model an ideal edge at the clock pins. Their writer
+leaves out path exceptions with ``-through`` or ``-to``, which makes the
+model tighter than the layout where such an exception meets a port. The
+``scan_en`` and ``test_mode`` pins are timed as ordinary inputs in every
+view.
+
+Read back from the views alone (``make views-timing``), each level times
+within 3 ps of its sign-off run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Level, mode
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - ``chp_port``, ``func``
+     - +92.1
+     - +29.3
+     - +211.1
+     - +8.3
+   * - ``chp_port``, ``shift``
+     - +4,675.3
+     - +39.9
+     - +4,810.3
+     - +8.9
+   * - ``chp_plane``, ``func``
+     - +67.0
+     - +30.8
+     - +327.6
+     - +4.0
+   * - ``chp_plane``, ``shift``
+     - +911.9
+     - +33.3
+     - +1,035.6
+     - +10.3
+
+Sign-off gave +89.5 ps setup and +8.3 ps hold for the partition (run
+014), and +67.0 ps setup and +5.0 ps hold for the plane (run P13). The
+plane's worst hold in the read-back is a link input into ``u_port7``
+(``lnk_rx_dat_data[16]``).
+
+Outline and notch
+-----------------
+
+The database holds rectangular dies only, so the layout tool's abstract
+has the bounding box for its size and blocks the notch on every layer.
+The plane's abstract keeps that size, but its obstructions cover the L
+alone and leave the notch open on every layer, Pad included, so that the
+service controller can be placed and routed there. The L is given as a
+polygon on the ``OVERLAP`` layer:
+
+   (0, 0), (514.404, 0), (514.404, 161.190), (310.608, 161.190),
+   (310.608, 262.440), (0, 262.440) um
+
+The kit's technology LEF has no ``OVERLAP`` layer, so OpenROAD warns
+(ODB-0176) and drops the polygon. The polygon stands last in the
+obstructions, because that reader drops everything after it. A placer
+that reads only the size sees the notch as part of the block, and the
+service controller must then be placed by hand.
+
+Inside the L, M1 to M9 are closed but for a way from each signal pin to
+the edge that it faces, 0.072 um wider than the pin on each side on M5.
+Pad is left open over the whole L for the bumps, because the plane draws
+nothing on it.
+
+The GDS holds no mask shape in the notch. Three marker layers come from
+the DEF and are no mask: 235/0 is the die's bounding box, notch included,
+31/0 holds the placement blockages, one of them over the notch, and 32/0
+the placement regions.
 
 Pins
 ----
 
+Every signal pin of the plane is on M5, 0.024 um wide and 0.144 um long,
+with its outer end on the edge (the notch's pins two tracks inside it).
+The counts are those that the check of ``make views`` read from the
+abstract and the final DEF.
+
 .. list-table::
    :header-rows: 1
-   :widths: 34 30 36
+   :widths: 30 10 60
 
    * - Pins
+     - Count
      - Side
-     - Notes
    * - ``lnk0_*`` to ``lnk4_*``
-     - south edge
-     - within the span of partitions 0 to 4, west to east
+     - 1,825
+     - south edge, each port's 365 pins within its partition's span,
+       x = 3.6 to 96.0 um for port 0 and 102.8 um further for each next
+       port
    * - ``lnk5_*`` to ``lnk7_*``
-     - north edge of the west leg
-     - within the span of partitions 5 to 7, west to east
-   * - ``core_clk``
-     - notch, south edge
-     - at its west end, nearest the clock tree's trunk
-   * - ``core_rst_n``, ``ahb_clk``, ``ahb_rst_n``, ``ahb_*``, ``irq``
-     - notch, south edge
+     - 1,095
+     - north edge of the west leg (y = 262.44 um), above ports 0 to 2 in
+       x
+   * - ``core_clk``, ``core_rst_n``, ``ahb_*``, ``irq``, ``scan_en``,
+       ``test_mode``, ``scan_in[9:0]``, ``scan_out[9:0]``
+     - 113
+     - the notch's south edge (y = 160.950 to 161.094 um), x = 311.6 to
+       511.5 um, about 1.78 um apart; ``core_clk`` first from the west
+       at x = 311.628 um
+   * - ``VDD``, ``VSS``
      -
-   * - ``scan_en``, ``test_mode``, ``scan_in[9:0]``, ``scan_out[9:0]``
-     - notch, south edge
-     -
-   * - supplies
-     - M9 straps over the whole L except the notch, 1.6 um wide, one of
-       each net every 5.4 um
-     - bump plan to come
+     - M9 and M8 straps, see Power
 
-Signal pins are on M5 and M7, and no pin or strap lies inside the notch.
-Every top port has a buffer in the strip along its edge.
+The partition's 861 signal pins are on M3 and M5: its 365 link pins on
+its south edge and its 496 top-facing pins on its north edge, which the
+plane mirrors for ports 5 to 7. Every port of the plane has a buffer next
+to its pin, the link ports' in the strip of eight rows (2.16 um) between
+the partitions and the die's edge.
 
-Clocks
-------
+Clocks and modes
+----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 16 16 18 50
 
    * - Clock
      - Period
-     - Notes
+     - Mode
+     - Mean arrival at the registers (SS, ``make views``)
    * - ``core_clk``
      - 1.176 ns
-     - all link ports and the core logic
+     - ``func``
+     - 551.3 ps at the plane's own registers, 312.2 ps inside the partition
+       from its pin
    * - ``ahb_clk``
      - 4.0 ns
-     - the AHB-Lite port, asynchronous to ``core_clk``
-   * - both, in ``shift``
+     - ``func``
+     - 79.7 ps
+   * - both
      - 10.0 ns
-     - scan shift
+     - ``shift``
+     - as in ``func``
 
-The link and AHB port budgets count from the mean clock arrival at the
-plane's port registers, which is planned at about 550 ps after
-``core_clk`` at the pin. The chip's clock tree must deliver the link
-layers' clock at that mean arrival, and the measured figure comes with
-the timing views. The link layer may use 420 ps of each cycle outside the
-plane, on inputs and on outputs. The AHB-Lite bus may use 1.6 ns. Minimum
-delays are 0 ps, so inputs must hold until the mean arrival and outputs
-can change right after it.
+In ``func`` both ``scan_en`` and ``test_mode`` are 0, and in ``shift``
+both are 1. ``ahb_clk`` is asynchronous to ``core_clk``.
 
-The modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift``
-(both at 1). ``test_mode`` holds the clock gates open and the reset
-synchronizers released, so the resets have no effect in test mode and the
-state is loaded by scan.
+``core_clk`` drives an H-tree that starts at a BUFx12 under the pin and
+runs on M6 and M7 through one CKINVDCx20 to the centre of the partitions'
+taps, then through INVx11 stages in branches of equal length and stages
+to nine taps, one per partition and one for the top's own tree. The tree
+was built, and the plane signed off, with a BUFx8 driving the pin, as the
+constraints set it (``set_driving_cell``). The chip's clock driver must
+be at least as strong as a BUFx8 at the pin, whose capacitance is 2.28 fF
+in the SS view, since the port budgets count from the mean arrival timed
+with that driver; a weaker one was not timed. The timing views model an
+ideal edge: with it the plane's own
+registers see core_clk 544.1 ps after the pin at SS, 422.5 ps at TT and
+352.3 ps at FF (``make views``). The taps spread by 17.4 ps at SS and
+12.9 ps at FF, and the latest flop sits 664.8 ps behind the pin at SS
+(run C03), over the 600 ps of the plan and listed as open.
+
+Link layer
+----------
+
+Each link layer abuts the plane's south edge (ports 0 to 4) or the west
+leg's north edge (ports 5 to 7) along its partition's span, and reaches
+the pins from outside on M5. The plane's outermost row along those edges
+holds no cell, so that the rails' via stacks clear the pins, and the
+strip behind it holds the ports' buffers.
+
+Port budgets count from the mean arrival of ``core_clk`` at the plane's
+registers (551.3 ps after the pin at SS), not from the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 32
+
+   * - Ports
+     - Max (ps)
+     - Min (ps)
+     - Driver, load
+   * - link inputs (``lnk<k>_rx_*`` data, valid and ``lnk<k>_tx_*_credit``)
+     - 420
+     - 0
+     - BUFx2
+   * - link outputs (``lnk<k>_rx_*_credit``, ``lnk<k>_tx_*`` data and
+       valid, ``lnk<k>_ready``)
+     - 420
+     - 0
+     - 2 fF
+   * - AHB-Lite inputs and outputs, against ``ahb_clk``
+     - 1,600
+     - 0
+     - BUFx2, 4 fF
+   * - ``irq``
+     - 588 (half a period)
+     - 0
+     - 4 fF
+
+Between the plane's pin and the partition's link pin sit the port buffer
+and a few um of wire, taken as 40 ps, so the partition was built to a
+link budget of 460 ps (budgets document). A minimum of 0 ps means that an
+input must hold until the mean arrival and that an output may change right
+after it. The link registers of the eight partitions lie within the tap
+spread of that mean.
+
+The link layer's own obligations (credits, ready, line order) are in the
+interface document, and the plane does not check them.
+
+Power
+-----
+
+The plane has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal and
+0.63 V at SS. Its supply pins are straps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 16 58
+
+   * - Layer
+     - Width
+     - Count (VDD, VSS)
+     - Place
+   * - M9
+     - 1.6 um
+     - 95, 95
+     - upright over the whole L, one of each net every 5.4 um; in the
+       east of the south part they end 1 um short of the notch
+       (y = 160.19 um)
+   * - M8
+     - 0.6 um
+     - 216, 72
+     - across each partition, in groups 10.8 um apart, under M9
+
+The bumps land on M9. The M8 straps are pins too, but M9 covers them, so
+they can be reached only through M9. Each group over a partition was
+planned with three straps of each net, and the layout has three VDD
+straps but one VSS strap a group (run P13).
+
+The static drop is held within 3% of the supply, shared as 2.0% (14 mV)
+for the plane's top level, from its M9 pins to the partitions' M5 supply
+pins and the band's rails, and 1.0% (7 mV) for the partition, from its
+M5 pins. The plane's sign-off feeds each net at its M9 pins and draws
+35.1 mW in each partition, the partition's own figure (run 012), which
+counts its register files at 1.2 mW per 128x64 and 0.8 mW per 64x64. The
+partition drops 0.61% (run 014). The top drops 1.30% on VDD and 4.52% on
+VSS (run P13), which fails its share.
+
+Scan
+----
+
+Each chain ends on a lockup latch of its own clock that opens on the
+falling edge, so ``scan_out`` changes after the falling edge and its
+budget counts from that edge. The scan flops' QN output inverts each
+segment, and a chain marked as inverting delivers the complement of what
+entered it. Lengths and polarity are those that run C03 traced in the
+final netlists and shifted in simulation (``scripts/scan_shift.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 14 46
+
+   * - Chain
+     - Flops
+     - Clock
+     - Inverting
+     - Route
+   * - 0, 1, 2
+     - 8,270 each
+     - core_clk
+     - no
+     - chain k of each of ``u_port0`` to ``u_port4``
+   * - 3
+     - 8,275
+     - core_clk
+     - yes
+     - chain 3 of each of ``u_port0`` to ``u_port4``
+   * - 4, 5, 6
+     - 4,962 each
+     - core_clk
+     - no
+     - chain k - 4 of each of ``u_port5`` to ``u_port7``
+   * - 7
+     - 4,965
+     - core_clk
+     - yes
+     - chain 3 of each of ``u_port5`` to ``u_port7``
+   * - 8
+     - 8,046
+     - core_clk
+     - no
+     - the top's own ``core_clk`` flops, by location
+   * - 9
+     - 89
+     - ahb_clk
+     - yes
+     - the ``ahb_clk`` flops
+
+Chain k starts at ``scan_in[k]`` and ends at ``scan_out[k]``, both on the
+notch's south edge. Each partition has four chains of 1,654, 1,654, 1,654
+and 1,655 flops, the last inverting. The longest chain shifts in 82.75 us
+at 100 MHz.
 
 Resets
 ------
 
 ``core_rst_n`` and ``ahb_rst_n`` are active low. Each is asserted
 asynchronously at its synchronizer in the top and released synchronously,
-so the chip can drive them from any source. The plane distributes the core
-reset through registered stages, so the top and all eight partitions
-enter and leave reset on the same edge, and all eight ``lnk<k>_ready``
-outputs rise in the same cycle. No ordering between the two resets is
-needed, and each can be asserted alone.
+so the chip can drive them from any source. Their wire to the
+synchronizers is bounded by one core period (1,176 ps), with no hold
+check, and in ``shift`` ``test_mode`` holds the synchronizers released.
+The plane distributes the core reset through registered stages, so the
+top and all eight partitions enter and leave reset on the same edge, and
+all eight ``lnk<k>_ready`` outputs rise in the same cycle. No ordering
+between the two resets is needed, and each can be asserted alone.
 
 While the core domain is in reset every AHB access ends with ERROR. An
 AHB reset alone leaves the core running with its register values. After
@@ -94,69 +394,36 @@ AHB reset alone leaves the core running with its register values. After
 ``ahb_clk`` cycles, since the port ignores transfers until its own
 synchronizer has released it.
 
-Link-layer obligations
-----------------------
+Open items
+----------
 
-The plane relies on these rules, which it does not check.
-
-* Credits are per channel and direction. A one-cycle credit pulse returns
-  one credit, and a message spends one, or one per beat on the data
-  channel.
-* While ``lnk<k>_ready`` is 0 the link layer clears its credit counts, and
-  it ignores the port's outputs. When ready rises, the port returns its
-  full receive capacity (16 requests, 8 responses, 256 data beats), and the
-  link layer returns its own credits to the port.
-* On any low on ready the link layer abandons every outstanding request,
-  snoop and partly sent line, and sends nothing belonging to them
-  afterwards.
-* A line is sent as eight beats on consecutive cycles, critical half
-  first, and is started only with at least 8 data credits.
-* Every FWD gets exactly one snoop response, with its transaction number.
-* Writeback data is sent only after the WB's FACK has arrived. The home
-  socket answers the FWD of a WB only after it has received the whole
-  line. A writer that lost ownership before its WB's FACK sends the line
-  with the cancel bit set, and the home discards such a line.
-* A requester resolves memory data and copyback data for one read with the
-  merged response's data-sender mask.
-
-Power
------
-
-The plane has one supply pair (``VDD`` and ``VSS``) at 0.7 V nominal,
-timed at 0.63 V for the slow corner. Its static drop is held within 3% per
-rail from the bumps, of which the plane's top level takes 2.0% and each
-partition 1.0%. The register files are counted at 1.2 mW per 128x64 and
-0.8 mW per 64x64, 44.8 mW per plane. The bump plan is to come, and the
-logic's power will come from the workload run's activity.
-
-Views
------
-
-The Makefile builds the hand-off views from the signed-off layouts. All are
-planned.
+These rows of ``signoff/pending`` bear on integration:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 60 20
+   :widths: 28 72
 
-   * - View
-     - Content
-     - Status
-   * - GDS
-     - the plane with its eight partitions merged
-     - planned
-   * - LEF
-     - outline with the notch, pins, blockages over the notch
-     - planned
-   * - Liberty
-     - timing views at SS, FF and TT
-     - planned
-   * - netlist
-     - Verilog of the plane and of the partition
-     - planned
-   * - SPEF
-     - parasitics of each level
-     - planned
-   * - SDC
-     - constraints for ``func`` and ``shift``
-     - planned
+   * - Item
+     - State
+   * - VSS drop
+     - 4.52% against the top's 2% (run P13), from the missing VSS straps
+       on M8; a layout with every strap built routed clean and has had no
+       sign-off run
+   * - flat hold
+     - -3.7 ps at FF on two paths from ``u_port1`` into the top's crossbar
+       register, timed flat over both levels (run C03)
+   * - flat insertion
+     - 664.8 ps at SS from the clock pin to the latest flop, against
+       600 ps (run C03)
+   * - top's hold buffers
+     - 10.55% of the top's cell area, against 10% (run C03)
+   * - partition utilization
+     - 58.0% final against 54% (runs C01 to C03)
+   * - line rate
+     - 8.163 cycles per line against 8.0 (runs 011 and 013)
+
+The views themselves leave these open: the outline polygon needs an
+``OVERLAP`` layer in the reader's technology, the timing views model an
+ideal clock edge and leave out exceptions with ``-through`` or ``-to``,
+and the register files inside the partition have a typical-only model,
+so every timing figure through them is an estimate.
