@@ -22,6 +22,19 @@ proc drc_count {file} {
 # routed tree has 11 to 23, so the link inputs that global routing had repaired missed hold again
 # once routed, by 17.6 ps at the fast corner. A round can shift the port buffers in the strips to
 # make room, which moved one link input from +5 to -10 ps, so rounds go on until hold is met.
+# Flat timing counts the link inputs' budget from the mean arrival over every register, which the
+# partitions' registers dominate, where the top's own timing on the partitions' views sees the top's
+# registers alone. The top's LVT tree meets the partitions' RVT trees at SS, but at FF its registers
+# stand later, and by as much the link inputs reached the partitions' registers earlier flat than
+# here (run P14: -8.6 ps flat against +6.0 ps here, the means 17.2 ps apart). Their minimum input
+# delay is lowered by that offset for the repair; sign-off keeps the budget as written.
+set link_offset [expr {[top_mean fast] - [partition_mean fast]}]
+puts [format "eco: top registers %+.1f ps from the partitions' at FF" $link_offset]
+if {$link_offset > 0} {
+  set link_inputs [get_ports {lnk*_rx_*_valid lnk*_rx_*_data* lnk*_rx_dat_ctl* lnk*_tx_*_credit}]
+  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$link_offset}] $link_inputs
+}
+
 remove_fillers
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set snapshot [plane_cell_snapshot]
