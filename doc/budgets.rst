@@ -215,6 +215,13 @@ pins, and M9 straps every 5.4 um for each net (run P12).
 Clock insertion
 ---------------
 
+Insertion is counted from the ``core_clk`` pin to the latest register
+clock pin at SS, by its late arrival with the 5% derate, as the checks
+document measures it. The split below was set after run C03 had 664.8 ps,
+with the H-tree at 277 to 300 ps and the partition's tree at 307 to 346
+ps: the H-tree then had nine RVT stages a branch, and the partition's tree
+eight levels of BUFx4 and BUFx8.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 20 50
@@ -223,24 +230,29 @@ Clock insertion
      - ps
      - Basis
    * - H-tree, pin to tap
-     - 250
-     - trunk of about 73 um and the longest branch of 213 um, matched on
-       every branch, at about 45 ps per 100 um of double-width M6 and M7
-       (about 130 ps) and the buffer stages
-   * - partition, tap to flop
-     - 300
-     - a tree over 95 x 95 um to about 5,500 flops, through clock gates
+     - 230
+     - root, trunk stage and a branch of four 66.5 um hops of LVT INVx11
+       stages, matched on every branch
+   * - below the tap
+     - 270
+     - the partition's tree, a BUFx16f root over BUFx6f to BUFx16f levels
+       (245 to 257 ps at placement), and the top's LVT tree of BUFx6f to
+       BUFx24 (253 to 265 ps at placement), padded to meet the
+       partitions' mean at SS
+   * - late derate, 5%
+     - 25
+     - on the 500 ps above
    * - margin
-     - 50
-     -
+     - 75
+     - routing, legalizing and the spread of the register clock pins
    * - limit
      - 600
      -
 
-The top's own tree starts at its tap with a target of 300 ps, so the top's
-flops and the partitions' flops see the same mean arrival. Since port
-budgets count from the mean arrival, the split matters for skew and hold,
-not for the port budgets.
+The top's own tree starts at its tap, so the top's flops and the
+partitions' flops see the same mean arrival at SS. Since port budgets
+count from the mean arrival, the split matters for skew and hold, not for
+the port budgets.
 
 Timing exceptions
 -----------------

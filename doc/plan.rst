@@ -369,6 +369,15 @@ in the band, whose horizontal tracks carry the buses that run along it, so
 the band was widened to 60.2 um (runs P08 and following). The die's
 bounding box is then 514.4 x 262.2 um, and the L itself 114,282 um2.
 
+The 54% is measured at placement, after the scan swap and placement's
+own repair and before the clock tree: cells, taps and macros over the
+die, as ``make chp_port-check-floorplan`` counts them, within 4 points.
+That is the stage that the outline was sized at, and the cells that come
+later have limits of their own (the clock tree, and hold buffers under
+10% of cell area). The final layout is held to the same 54 +- 4 points, so
+that the outline stays frozen (9,766 um2). Run P14 has 52.8% at placement
+and 56.7% final.
+
 Placement of the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -389,8 +398,19 @@ Placement of the partitions
      - MX, link edge up
      - x = 2 + 99 (k - 5) um, y = 127.7 um
 
-Between each partition's link edge and the die edge a strip of 10 rows
-(2.7 um) holds the top's port buffers, since every top port needs one.
+Between each partition's link edge and the die edge a strip of 8 rows
+(2.16 um) holds the top's port buffers, since every top port needs one.
+Each die pin stands straight out from its partition pin, and its buffer
+stands under the die pin, so a link net crosses the strip without running
+along it. The partition spreads its link pins evenly over their two
+ranges (receive pins west of the clock pin, transmit pins east of it),
+clear of its M5 straps, about 0.22 um apart. Placed by wire length alone,
+the pins had stood in clusters, and the buffers, spread over the strips by
+the placer, a median 14.9 um from their pins; the link nets then took up
+to 79% of the strips' horizontal tracks, and detailed routing ended clean
+or not by chance. With pins and buffers aligned the strips' busiest
+window of 10.8 um uses 14% of the free M2 track length and 3% of M4's
+(``scripts/strip_usage.py``, run P14).
 Channels between neighbours are 4 um and plain (no cells), against the
 specification's 12 um. The band between the rows is 30 um and runs the
 whole width, under the notch too.
@@ -481,12 +501,14 @@ partitions, and power uses M8 and M9.
 Clock tree
 ----------
 
-The H-tree is a script. It places buffers at computed points and routes on
-M6 and M7 with double width and spacing, from the ``core_clk`` pin to one
-tap per partition (its ``core_clk`` pin at the middle of its crossbar
-edge) and one tap for the top logic. A single trunk, about 73 um long,
-runs from the pin to the centre of the taps' span, in the band above port
-2 at (247.5, 112.7) um, and the tree branches only there.
+The H-tree is a script (``flow/chp_plane/clock.tcl``). It places LVT
+INVx11 stages at computed points and routes on M6 and M7 with double
+spacing, from the ``core_clk`` pin to one tap per partition (its
+``core_clk`` pin at the middle of its crossbar edge) and one tap for the
+top logic. The input of INVx11 matches the partition's clock pin (5.9
+against 6.2 fF), so every last hop carries the same load. A single trunk
+runs from the pin on the notch's edge to the centre of the taps, at
+(218.6, 123.6) um, and the tree branches only there.
 
 .. list-table::
    :header-rows: 1
@@ -509,11 +531,20 @@ runs from the pin to the centre of the taps' span, in the band above port
      - from 247.5 to 210 um
 
 The imbalance runs east to west within each row as much as between the
-rows, so every branch is matched to the longest in wire length and in
-buffer stages, with detours on the short ones. The arrivals then agree at
-SS and at FF alike. Each partition builds its own tree from its pin. The
-top's own tree starts at its tap with a target latency equal to a
-partition's insertion.
+rows, so every branch is matched to the longest (266 um as placed) in
+wire length and in stages: four hops of 66.5 um each, with detours on
+the short branches that zigzag across the band. The arrivals then agree
+at SS and at FF alike. With fewer than four hops a short branch has no
+way to take up the longest branch's length inside the band.
+
+Each partition builds its own tree from its pin, a BUFx16f root over
+BUFx6f to BUFx16f levels. The top's tree starts at its tap and is built
+of LVT buffers, BUFx6f to BUFx24, so that it spans the 514 um band in
+about the partition's latency. Where the top's registers come out earlier
+than the partitions' at SS, delay buffers after the top's tap close the
+gap. LVT and RVT trees do not scale alike between the corners, so the
+top's registers that meet the partitions' at SS stand about 17 ps after
+them at FF (run P14), which the top's hold repair covers.
 
 .. list-table::
    :header-rows: 1
@@ -527,7 +558,8 @@ partition's insertion.
      - matched branches
    * - insertion, root to flop
      - 600 ps
-     - 250 ps H-tree, 300 ps partition, 50 ps margin
+     - 230 ps H-tree, 270 ps below the tap, 5% derate, 75 ps margin
+       (``doc/budgets.rst``)
    * - flat skew
      - 100 ps
      -
@@ -551,8 +583,9 @@ Each partition has M1 and M2 rails and M5 straps that cross the macros'
 M4 supply stripes. The top has M9 straps over the whole L except the
 notch, 1.6 um wide on a 5.4 um pitch for each net, which drop one-cut via
 stacks onto the band's rails. Over each partition, M8 straps 0.6 um wide
-come in groups of two pairs, 1.0 um apart, one group every 10.8 um and
-centred on the partition; they join the partition's M5 straps through
+come in groups of three pairs, 1.0 um apart, one group every 10.8 um and
+centred on the partition, each group built by one strap definition so
+that none of its straps is left out; they join the partition's M5 straps through
 stacks of V5, V6 and V7 eight cuts tall, whose M6 pads stay within the
 640 nm that M6 allows, and M9 above them. The V6 cuts of the stacks stand
 78 nm apart, against the 45 nm spacing rule. The logic's power comes from
