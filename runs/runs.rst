@@ -53,4 +53,12 @@ C03   49c76a5      flat FF    +339.0    0         -3.7      n/a       n/a       
 P13   49c76a5      sign-off   +67.0     0         +5.0      n/a       0          8,561.9    plane whole sign-off, FAIL on VSS drop (4.52%) alone; drc, routing and 25 more pass (P13_plane_signoff.rst)
 P13   688b792      eco        +8.8      0         +4.7      0         34         n/a        plane, every VSS strap built; 34 router violations in the strips, taken back
 P13   688b792+wt   eco        +49.9     0         +1.1      0         0          n/a        plane, every VSS strap built, strip stacks under one pair in four; no sign-off yet
+016   a69b0bd      signoff    +85.5     0         +8.2      n/a       0          4,136.4 partition, BUFx16f tree, spread link pins, delay cells, SIGNOFF PASS (016_port_signoff.rst)
+P14   da17ee3      grt        +90.7     0         +1.2      0         not routed n/a        plane, link buffers held under their pins, LVT H-tree and top tree, delay cells (P14_plane_closure.rst)
+P14   142196a      eco        +104.3    0         +5.0      0         0          8,516.0    plane, every VSS strap, link-input hold margin of 17.2 ps; taps 212 to 226 ps, hold cells 8.77%
+C04   142196a      flat SS    +103.5    0         +25.7     n/a       n/a        8,516.0    both final layouts, own checks all pass; insertion 513.1 ps, skew 48.4 ps (C04_own_checks.rst)
+C04   142196a      flat FF    +345.0    0         +4.9      n/a       n/a        8,516.0    partition-to-top +4.9 ps, link inputs +6.4 ps; hold cells 4.05%, 8.77%, 5.02%
+017   1072a18      bench      n/a       n/a       n/a       n/a       n/a        line_cycles 8.040 against 8.0, crossbar speedup of two, taken back (017_crossbar_speedup.rst)
+017   1072a18      place_dp   +130.2    0         n/a       n/a       not routed 3,760.9 partition with the speedup; 81be4d9 in the same flow +127.7, 3,759.3
+017   1072a18      grt        -116.8    -10,184   n/a       0         not routed 10,325.3 plane on placed partition views; 81be4d9 in the same flow -28.0, 8,840.9
 ===== ============ ========== ========= ========= ========= ========= ========== ===================================
