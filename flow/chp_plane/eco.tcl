@@ -35,9 +35,36 @@ if {$link_offset > 0} {
   set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$link_offset}] $link_inputs
 }
 
+# Hold cells are weak, and one that legalizing had moved 50 um from the cell it drives reached 375 ps of
+# slew at SS against the library's 320 (run P15). After each routed round such a cell takes the buffer
+# of its width, and the next round repairs hold and routes again; repair_design here would have
+# rebuilt 489 nets for the six slews it found.
+set weak_cells {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R \
+  HB3xp67_ASAP7_75t_R BUFx3_ASAP7_75t_R HB4xp67_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set slew_limit 288.0
+proc slow_hold_cells {} {
+  global weak_cells slew_limit
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]] || ![dict exists $weak_cells [[$inst getMaster] getName]]} continue
+    set pin [get_pins [$inst getName]/Y]
+    if {[get_property $pin slew_max] > $slew_limit} { lappend found $inst }
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      if {[get_property $load slew_max] > $slew_limit} { lappend found $inst }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 remove_fillers
+set slow_cells {}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set snapshot [plane_cell_snapshot]
+  foreach inst $slow_cells {
+    set master [dict get $weak_cells [[$inst getMaster] getName]]
+    puts "eco: [$inst getName] drives a slew over $slew_limit ps and becomes $master"
+    replace_cell [$inst getName] $master
+  }
   global_route -start_incremental
   # hold takes the delay cells, as at global route
   unset_dont_use $hold_cells
@@ -57,8 +84,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   extract_parasitics -for_timing -ext_model_file $extraction_rules
   set hold [plane_worst_hold]
-  puts "eco: round $round leaves hold at $hold ps"
-  if {$hold >= 0} break
+  set slow_cells [slow_hold_cells]
+  puts "eco: round $round leaves hold at $hold ps and [llength $slow_cells] hold cells with slow edges"
+  if {$hold >= 0 && ![llength $slow_cells]} break
 }
 
 # fill every gap in the rows
