@@ -66,6 +66,7 @@ proc level {pin} {
 foreach side {max min} {
   set worst {}
   set failing {}
+  set boundary {}
   foreach end [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1] {
     set start [get_property $end startpoint]
     set finish [get_property $end endpoint]
@@ -86,9 +87,20 @@ foreach side {max min} {
     if {$slack < 0} {
       dict incr failing $class
     }
+    # each partition's boundary, the paths into it and out of it
+    foreach {owner way} [list $to in $from out] {
+      if {$owner eq "top" || $from eq $to} continue
+      if {![dict exists $boundary $owner,$way] || $slack < [dict get $boundary $owner,$way]} {
+        dict set boundary $owner,$way $slack
+      }
+    }
     if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
       dict set worst $class [list $slack $start $finish $from $to]
     }
+  }
+  foreach key [lsort [dict keys $boundary]] {
+    lassign [split $key ,] owner way
+    puts $figures [format "boundary_%s_%s_%s %.2f" $side $owner $way [dict get $boundary $key]]
   }
   foreach class {top_to_partition partition_to_top partition_to_partition within_partition within_top} {
     if {![dict exists $worst $class]} {
