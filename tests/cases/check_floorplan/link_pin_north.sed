@@ -1,2 +1,2 @@
 # expect: pin lnk_ready is on the north edge
-/- lnk_ready + NET/,/PLACED/ s/PLACED ( \([0-9]*\) [0-9]* ) N/PLACED ( \1 98778 ) S/
+/- lnk_ready + NET/,/\(PLACED\|FIXED\)/ s/\(PLACED\|FIXED\) ( \([0-9]*\) [0-9]* ) N/\1 ( \2 98778 ) S/
