@@ -146,3 +146,19 @@ views-check-cases: $(VIEW_FILES)
 	  cmp -s $(VIEWS)/$$file $$dir/$$file && { echo "$$name: the case changes nothing in $$file"; exit 1; }; \
 	  sh scripts/expect_failure.sh $$case $$dir/check.log $(VIEW_CHECK) --views $$dir || exit 1; \
 	done
+
+# hold on the partitions' views against flat timing, endpoint by endpoint, at FF: the top's
+# endpoints whose worst hold path starts in a partition (needs make views and check-flat-timing)
+VIEW_FLAT_ENDPOINTS = $(VIEWS)/logs/endpoints.chp_plane.func.fast.txt
+$(VIEW_FLAT_ENDPOINTS): $(VIEW_FILES) scripts/views_timing.tcl
+	@mkdir -p $(@D)
+	@VIEWS=$(VIEWS) VIEW_LEVEL=chp_plane VIEW_MODE=func VIEW_CORNER=fast VIEW_LIBS="$(call view_timing_libs,fast,chp_plane)" \
+	  VIEW_ENDPOINTS=$@.part sta -no_init -exit scripts/views_timing.tcl > $(VIEWS)/logs/endpoints.log 2>&1 \
+	  || { tail -20 $(VIEWS)/logs/endpoints.log; exit 1; }
+	@mv $@.part $@
+
+.PHONY: view-flat
+view-flat: $(VIEW_FLAT_ENDPOINTS) $(CHECKS_DIR)/flat/done
+	python3 scripts/view_flat.py --views $(VIEW_FLAT_ENDPOINTS) --flat $(CHECKS_DIR)/flat/FF.endpoints \
+	  > $(VIEWS)/logs/view_flat.txt || { cat $(VIEWS)/logs/view_flat.txt; exit 1; }
+	@cat $(VIEWS)/logs/view_flat.txt

@@ -63,6 +63,9 @@ proc level {pin} {
   return top
 }
 
+# every endpoint's worst hold path across the boundary, for the comparison with the views
+# (scripts/view_flat.py): class, endpoint, startpoint, slack
+set endpoints [open $out/$corner.endpoints w]
 foreach side {max min} {
   set worst {}
   set failing {}
@@ -86,6 +89,9 @@ foreach side {max min} {
     set slack [get_property $end slack]
     if {$slack < 0} {
       dict incr failing $class
+    }
+    if {$side eq "min" && $from ne $to} {
+      puts $endpoints [format "%s %s %s %.2f" $class [get_full_name $finish] [get_full_name $start] $slack]
     }
     # each partition's boundary, the paths into it and out of it
     foreach {owner way} [list $to in $from out] {
@@ -119,6 +125,7 @@ foreach side {max min} {
     close $report
   }
 }
+close $endpoints
 
 # clock network of core_clk from its port: each net that a buffer, inverter or clock gate drives,
 # down to the partitions' clock pins and the top's registers
