@@ -24,7 +24,7 @@ $(CHECKS_DIR)/liberty/%.lib: $(CHECK_LIB_DIR)/%.lib
 FLAT_INPUTS = $(wildcard $(PORT_SIGNOFF)/layout/final.v $(PORT_SIGNOFF)/parasitics/*.spef \
   $(PLANE_SIGNOFF)/layout/final.v $(PLANE_SIGNOFF)/parasitics/*.spef \
   $(foreach stage,place_gp place_dp cts grt route final/chp_plane,$(BUILD)/chp_plane/$(stage).v))
-$(CHECKS_DIR)/flat/done: $(FLAT_INPUTS) $(CHECK_SEQ_LIBS) scripts/flat_timing.sh scripts/flat_timing.tcl \
+$(CHECKS_DIR)/flat/done: $(FLAT_INPUTS) $(CHECK_SEQ_LIBS) scripts/flat_timing.sh scripts/flat_timing.tcl scripts/stitch_spef.py \
   constraints/chp_plane.func.sdc
 	@rm -f $@
 	sh scripts/flat_timing.sh $(CHECKS_DIR)/flat $(PORT_SIGNOFF) $(PLANE_SIGNOFF) $(BUILD)/chp_plane $(CHECKS_DIR)/liberty

@@ -12,7 +12,7 @@ liberty=$5
 platform_libs=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}/lib/NLDM
 limit=${FLAT_TIMEOUT:-2400}
 mkdir -p "$out"
-rm -f "$out"/*.figures "$out"/*.rpt "$out"/partial
+rm -f "$out"/*.figures "$out"/*.rpt "$out"/*.spef "$out"/partial
 
 for file in "$port/layout/final.v" "$port/parasitics/SS.spef" "$port/parasitics/FF.spef"; do
   [ -f "$file" ] || { echo "FAIL flat session: $file is missing (run the partition's sign-off)"; exit 1; }
@@ -47,7 +47,21 @@ for corner in SS FF; do
   done
   libs="$libs $platform_libs/fakeregfile_128x64.lib $platform_libs/fakeregfile_64x64.lib"
   top_spef=""
-  [ -z "$partial" ] && top_spef=$plane/parasitics/$corner.spef
+  eval "job_$corner=''"
+  if [ -z "$partial" ]; then
+    # each SPEF holds its own side of a net that crosses a partition's edge, and the timer finds
+    # neither network whole from the driver: join them at the pins first
+    top_spef=$out/$corner.top.spef
+    if ! python3 scripts/stitch_spef.py --top "$plane/parasitics/$corner.spef" --partition "$port/parasitics/$corner.spef" \
+        --instances u_port0 u_port1 u_port2 u_port3 u_port4 u_port5 u_port6 u_port7 --out "$top_spef" \
+        > "$out/$corner.stitch.log" 2>&1; then
+      cat "$out/$corner.stitch.log"
+      echo "FAIL flat session $corner: the parasitics of the two levels could not be joined"
+      status=1
+      continue
+    fi
+    cat "$out/$corner.stitch.log"
+  fi
   echo "flat session $corner: $out/$corner.log"
   CORNER=$corner OUT=$out LIBS="$libs" PORT_NETLIST=$port/layout/final.v PORT_SPEF=$port/parasitics/$corner.spef \
     TOP_NETLIST=$top TOP_SPEF=$top_spef SDC=constraints/chp_plane.func.sdc \
@@ -56,6 +70,7 @@ for corner in SS FF; do
 done
 for corner in SS FF; do
   eval "job=\$job_$corner"
+  [ -n "$job" ] || continue
   if ! wait "$job"; then
     echo "FAIL flat session $corner: the timer stopped or timed out after at most $limit s, see $out/$corner.log"
     grep -v '^Warning' "$out/$corner.log" | tail -5
