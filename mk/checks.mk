@@ -183,3 +183,22 @@ check-scan-shift-cases: $(SCAN_DIR)/models/cells.v
 	  sh scripts/expect_failure.sh $$case $$dir/check.log sh scripts/scan_shift.sh $$dir chp_port $$dir/chp_port.v $< "" || exit 1; \
 	  rm -rf $$dir/obj; \
 	done
+
+# the joining of the two levels' parasitics on small written cases: the good case must give the
+# expected net, and each bad one must fail with its message
+.PHONY: check-stitch-spef-cases
+checks-cases: check-stitch-spef-cases
+check-stitch-spef-cases:
+	@mkdir -p $(CHECKS_DIR)/cases
+	@for case in tests/cases/stitch_spef/*/; do \
+	  [ -f $${case}expect ] || continue; \
+	  sh scripts/expect_failure.sh $${case}expect $(CHECKS_DIR)/cases/stitch_$$(basename $$case).log \
+	    python3 scripts/stitch_spef.py --top $${case}top.spef --partition $${case}partition.spef --instances u_port0 \
+	    --out $(CHECKS_DIR)/cases/stitch_$$(basename $$case).spef || exit 1; \
+	done
+	@python3 scripts/stitch_spef.py --top tests/cases/stitch_spef/good/top.spef --partition tests/cases/stitch_spef/good/partition.spef \
+	  --instances u_port0 --out $(CHECKS_DIR)/cases/stitch_good.spef > $(CHECKS_DIR)/cases/stitch_good.log 2>&1 \
+	  || { cat $(CHECKS_DIR)/cases/stitch_good.log; exit 1; }
+	@sed -n '/^\*D_NET/,$$p' $(CHECKS_DIR)/cases/stitch_good.spef | cmp -s - tests/cases/stitch_spef/good/expected.spef \
+	  || { echo "good case: the joined net differs from tests/cases/stitch_spef/good/expected.spef"; exit 1; }
+	@echo "good case: the joined net is as expected"
