@@ -249,10 +249,116 @@ eight levels of BUFx4 and BUFx8.
      - 600
      -
 
+Run C05 measured 528.0 ps at SS, the latest register in ``u_port1``, and
+379.3 ps at FF, with the taps at 227.9 to 247.4 ps at SS: 72 ps inside the
+limit, three of them left of the 75 ps margin. Since run C05 the flat
+session joins the two levels' parasitics at the partition pins, which
+adds the wire of each partition's clock port to its tree (about 8 ps at
+SS); on the same layout without it the session read 516.3 ps.
+
 The top's own tree starts at its tap, so the top's flops and the
 partitions' flops see the same mean arrival at SS. Since port budgets
 count from the mean arrival, the split matters for skew and hold, not for
 the port budgets.
+
+Each instance at its boundary
+-----------------------------
+
+The budgets above split each boundary cycle between the levels, and each
+level met its share on its own: the partition in its sign-off with its
+port delays (run 018), the top on the partitions' views (run P15). The
+flat session of run C05 times each path across a boundary whole, from
+the launching register in one level to the capturing register in the
+other, with both levels' extracted parasitics joined at the pins, so its
+budget is the whole cycle: no negative slack. The table gives, for each
+instance, the worst slack of the paths into it and out of it (paths from
+and to a neighbour's scan chain included), setup at SS and hold at FF,
+which are the binding corners, and the arrival of ``core_clk`` at the
+input of its clock root, after the H-tree's tap and the partition's clock
+pin (``scripts/flat_timing.tcl``, figures ``boundary_*`` and ``tap``).
+
+.. list-table:: Flat boundary slack and tap arrival of each instance (run C05)
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Instance
+     - Setup in, SS (ps)
+     - Setup out, SS (ps)
+     - Hold in, FF (ps)
+     - Hold out, FF (ps)
+     - Tap, SS (ps)
+     - Tap, FF (ps)
+   * - ``u_port0``
+     - +218.3
+     - +143.3
+     - +8.3
+     - +24.5
+     - 235.8
+     - 193.9
+   * - ``u_port1``
+     - +146.2
+     - +125.8
+     - +8.2
+     - +21.5
+     - 247.4
+     - 202.6
+   * - ``u_port2``
+     - +125.8
+     - +130.4
+     - +6.1
+     - +26.9
+     - 238.1
+     - 194.9
+   * - ``u_port3``
+     - +130.4
+     - +124.5
+     - +5.7
+     - +26.1
+     - 237.4
+     - 194.4
+   * - ``u_port4``
+     - +124.5
+     - +148.4
+     - +11.4
+     - +28.9
+     - 231.7
+     - 190.4
+   * - ``u_port5``
+     - +189.9
+     - +130.4
+     - +6.8
+     - +28.8
+     - 227.9
+     - 186.8
+   * - ``u_port6``
+     - +149.3
+     - +128.0
+     - +8.7
+     - +23.0
+     - 240.4
+     - 197.3
+   * - ``u_port7``
+     - +128.0
+     - +158.7
+     - +10.1
+     - +23.9
+     - 239.8
+     - 197.5
+   * - top's own tree
+     -
+     -
+     -
+     -
+     - 239.9
+     - 197.4
+
+Every instance meets its budget at its boundary. The lowest hold figures
+are the link inputs into the partitions (5.7 ps into ``u_port3``), which
+the top's repair gives the offset of the partitions' registers from the
+top's at FF as margin (run P14); the lowest setup is 124.5 ps, a scan hop
+from ``u_port3`` into ``u_port4``. The taps spread by 19.5 ps at SS and
+15.8 ps at FF, within the plan's 20 ps; ``u_port1`` and the top's own tree
+are the latest at SS, and ``u_port5`` the earliest.
 
 Timing exceptions
 -----------------

@@ -27,7 +27,7 @@ runs them and expects the failure with a given message.
      - setup and hold WNS and TNS of the flat plane at SS and FF, and the
        worst path of each class
      - no negative slack
-     - ``check-flat-timing-cases``
+     - ``check-flat-timing-cases``, ``check-stitch-spef-cases``
    * - ``check-clock-tree``
      - the nine tap arrivals, root-to-flop insertion and flat skew at SS
        and FF
@@ -71,8 +71,27 @@ once at SS and once at FF, side by side on one thread each. A session
 links the top's netlist with the partition's final netlist, which the
 partition's sign-off run writes beside its parasitics, and reads that
 SPEF into every partition instance (``read_spef -path u_portN``). The
-top's own SPEF is read where the top's sign-off run has written it. The
-functional constraints of the top (``constraints/chp_plane.func.sdc``)
+top's own SPEF is read where the top's sign-off run has written it.
+
+Each SPEF holds only its own side of a net that crosses a partition's
+edge: the top's from its cells to the partition pin, the partition's from
+the pin to its cells. Read side by side, neither network reaches from the
+driver to the loads, and the timer times such a net with pin capacitance
+alone. Up to run C04 the session did so, and it read the output of
+``u_port4/srsp_state[2]`` against 0.44 fF in place of 9.24 fF, which made
+hold from the partitions into the top up to 55 ps too pessimistic and
+boundary setup optimistic. ``scripts/stitch_spef.py`` therefore writes the
+top's SPEF again before each session, with every net that touches a
+partition pin joined to the partition's net of that port (6,824 nets and
+6,848 pins in run C05): the partition's cells become connections of the
+top's net, the two wires meet at a node where the pin was, and coupling
+capacitance is grounded, as the timer grounds it by default. It fails on
+a line it cannot read, on a pin whose port has no net in the partition's
+SPEF, and on units that differ; ``check-stitch-spef-cases`` shows each.
+The nets left without parasitics are those with no load, such as unused
+partition outputs and tie cells (781 drivers in all).
+
+The constraints of the top (``constraints/chp_plane.func.sdc``)
 are read with the clock tree taken as built, so the port budgets count
 from the mean arrival over the registers of both levels, and all clocks
 are propagated. The register files carry 10% derates, as in the

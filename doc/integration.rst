@@ -24,11 +24,13 @@ the build folder's own layouts, and ``VIEWS_SOURCE`` names another build
 folder. ``make views-timing`` then times each level from its views alone
 in the open timer, as an integrator's timer reads them.
 
-The views listed here were made from the layouts that run P13 judged: the
-plane at commit 49c76a5 (final DEF sha256 ``28aabf9c...``) with the
-partition of run 014, and sign-off's extraction of run P13. They took 44
-to 63 s to make and check (``make views``), and the read-back took 6
-minutes (``make views-timing``).
+The views listed here were made from the layouts of the release run
+(run 018): the partition and the plane that ``make chp_port-gds`` and
+``make chp_plane-gds`` build at commit 0c3ace3 (final DEFs sha256
+``7750c990...`` and ``45ca257e...``), and the extraction of their
+sign-off runs, 018 for the partition and P15 for the plane. They took
+89 s to make and check (``make views``), and the read-back took 380 s
+(``make views-timing``).
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +65,7 @@ minutes (``make views-timing``).
        plane's instantiates ``chp_port`` and does not define it
    * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - SS, TT, FF
-     - sign-off's extraction of the final layout (runs 014 and P13); ASAP7
+     - sign-off's extraction of the final layout (runs 018 and P15); ASAP7
        has one set of extraction rules, so the three files hold the same
        values
    * - ``<level>.func.sdc``, ``<level>.shift.sdc``
@@ -84,7 +86,7 @@ model tighter than the layout where such an exception meets a port. The
 view.
 
 Read back from the views alone (``make views-timing``), each level times
-within 3 ps of its sign-off run:
+within 2.2 ps of its sign-off run:
 
 .. list-table::
    :header-rows: 1
@@ -96,30 +98,30 @@ within 3 ps of its sign-off run:
      - Setup FF (ps)
      - Hold FF (ps)
    * - ``chp_port``, ``func``
-     - +92.1
-     - +29.3
-     - +211.1
-     - +8.3
+     - +87.7
+     - +31.2
+     - +210.3
+     - +8.2
    * - ``chp_port``, ``shift``
-     - +4,675.3
-     - +39.9
-     - +4,810.3
-     - +8.9
+     - +4,616.1
+     - +31.2
+     - +4,795.2
+     - +9.8
    * - ``chp_plane``, ``func``
-     - +67.0
-     - +30.8
-     - +327.6
-     - +4.0
+     - +123.2
+     - +21.1
+     - +340.9
+     - +8.0
    * - ``chp_plane``, ``shift``
-     - +911.9
-     - +33.3
-     - +1,035.6
-     - +10.3
+     - +932.4
+     - +22.6
+     - +1,045.2
+     - +8.0
 
-Sign-off gave +89.5 ps setup and +8.3 ps hold for the partition (run
-014), and +67.0 ps setup and +5.0 ps hold for the plane (run P13). The
-plane's worst hold in the read-back is a link input into ``u_port7``
-(``lnk_rx_dat_data[16]``).
+Sign-off gave +85.5 ps setup and +8.2 ps hold for the partition (run
+018), and +123.2 ps setup at SS and +8.0 ps hold at FF for the plane (run
+P15). The plane's worst hold in the read-back is a scan input in the
+top, ``u_xbar_sched.accept_pointer[23]/SI``, at FF.
 
 Outline and notch
 -----------------
@@ -204,12 +206,12 @@ Clocks and modes
    * - ``core_clk``
      - 1.176 ns
      - ``func``
-     - 551.3 ps at the plane's own registers, 312.2 ps inside the partition
+     - 447.7 ps at the plane's own registers, 229.4 ps inside the partition
        from its pin
    * - ``ahb_clk``
      - 4.0 ns
      - ``func``
-     - 79.7 ps
+     - 68.4 ps
    * - both
      - 10.0 ns
      - ``shift``
@@ -218,20 +220,23 @@ Clocks and modes
 In ``func`` both ``scan_en`` and ``test_mode`` are 0, and in ``shift``
 both are 1. ``ahb_clk`` is asynchronous to ``core_clk``.
 
-``core_clk`` drives an H-tree that starts at a BUFx12 under the pin and
-runs on M6 and M7 through one CKINVDCx20 to the centre of the partitions'
-taps, then through INVx11 stages in branches of equal length and stages
-to nine taps, one per partition and one for the top's own tree. The tree
-was built, and the plane signed off, with a BUFx8 driving the pin, as the
+``core_clk`` drives an H-tree of LVT cells that starts at a BUFx12 under
+the pin and runs on M6 and M7 through one CKINVDCx20 to the centre of the
+partitions' taps, then through INVx11 stages in branches of equal length
+(four hops of 66.5 um) to nine taps, one per partition and one for the
+top's own tree (``flow/chp_plane/clock.tcl``). The tree
+was built, and the plane timed at sign-off, with a BUFx8 driving the pin, as the
 constraints set it (``set_driving_cell``). The chip's clock driver must
-be at least as strong as a BUFx8 at the pin, whose capacitance is 2.28 fF
+be at least as strong as a BUFx8 at the pin, whose capacitance is 2.31 fF
 in the SS view, since the port budgets count from the mean arrival timed
 with that driver; a weaker one was not timed. The timing views model an
 ideal edge: with it the plane's own
-registers see core_clk 544.1 ps after the pin at SS, 422.5 ps at TT and
-352.3 ps at FF (``make views``). The taps spread by 17.4 ps at SS and
-12.9 ps at FF, and the latest flop sits 664.8 ps behind the pin at SS
-(run C03), over the 600 ps of the plan and listed as open.
+registers see core_clk 441.4 ps after the pin at SS, 362.5 ps at TT and
+322.3 ps at FF on average (``make views``). Timed flat over both levels,
+the taps spread by 19.5 ps at SS and 15.8 ps at FF, against 20 ps, and
+the latest flop sits 528.0 ps behind the pin at SS and 379.3 ps at FF,
+against 600 ps (run C05; the taps are listed in the plan's clock
+section).
 
 Link layer
 ----------
@@ -243,7 +248,7 @@ holds no cell, so that the rails' via stacks clear the pins, and the
 strip behind it holds the ports' buffers.
 
 Port budgets count from the mean arrival of ``core_clk`` at the plane's
-registers (551.3 ps after the pin at SS), not from the pin.
+registers (447.7 ps after the pin at SS), not from the pin.
 
 .. list-table::
    :header-rows: 1
@@ -303,22 +308,21 @@ The plane has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal and
        (y = 160.19 um)
    * - M8
      - 0.6 um
-     - 216, 72
+     - 216, 216
      - across each partition, in groups 10.8 um apart, under M9
 
 The bumps land on M9. The M8 straps are pins too, but M9 covers them, so
-they can be reached only through M9. Each group over a partition was
-planned with three straps of each net, and the layout has three VDD
-straps but one VSS strap a group (run P13).
+they can be reached only through M9. Each group over a partition has
+three straps of each net, built by one strap definition (run P14).
 
 The static drop is held within 3% of the supply, shared as 2.0% (14 mV)
 for the plane's top level, from its M9 pins to the partitions' M5 supply
 pins and the band's rails, and 1.0% (7 mV) for the partition, from its
 M5 pins. The plane's sign-off feeds each net at its M9 pins and draws
-35.1 mW in each partition, the partition's own figure (run 012), which
+35.1 mW in each partition, the partition's own figure (run 018), which
 counts its register files at 1.2 mW per 128x64 and 0.8 mW per 64x64. The
-partition drops 0.61% (run 014). The top drops 1.30% on VDD and 4.52% on
-VSS (run P13), which fails its share.
+partition drops 0.61% on VDD and 0.58% on VSS (run 018). The top drops
+1.30% on VDD and 1.74% on VSS (run P15), within its share.
 
 Scan
 ----
@@ -327,7 +331,7 @@ Each chain ends on a lockup latch of its own clock that opens on the
 falling edge, so ``scan_out`` changes after the falling edge and its
 budget counts from that edge. The scan flops' QN output inverts each
 segment, and a chain marked as inverting delivers the complement of what
-entered it. Lengths and polarity are those that run C03 traced in the
+entered it. Lengths and polarity are those that run C05 traced in the
 final netlists and shifted in simulation (``scripts/scan_shift.py``).
 
 .. list-table::
@@ -397,33 +401,18 @@ synchronizer has released it.
 Open items
 ----------
 
-These rows of ``signoff/pending`` bear on integration:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
-
-   * - Item
-     - State
-   * - VSS drop
-     - 4.52% against the top's 2% (run P13), from the missing VSS straps
-       on M8; a layout with every strap built routed clean and has had no
-       sign-off run
-   * - flat hold
-     - -3.7 ps at FF on two paths from ``u_port1`` into the top's crossbar
-       register, timed flat over both levels (run C03)
-   * - flat insertion
-     - 664.8 ps at SS from the clock pin to the latest flop, against
-       600 ps (run C03)
-   * - top's hold buffers
-     - 10.55% of the top's cell area, against 10% (run C03)
-   * - partition utilization
-     - 58.0% final against 54% (runs C01 to C03)
-   * - line rate
-     - 8.163 cycles per line against 8.0 (runs 011 and 013)
+One row of ``signoff/pending`` stands, and it does not bear on the views:
+the line rate, 8.163 cycles per line against 8.0 (runs 011, 013 and 017).
+Every other figure of the plan is met on these layouts (runs 018, P15 and
+C05).
 
 The views themselves leave these open: the outline polygon needs an
 ``OVERLAP`` layer in the reader's technology, the timing views model an
 ideal clock edge and leave out exceptions with ``-through`` or ``-to``,
 and the register files inside the partition have a typical-only model,
-so every timing figure through them is an estimate.
+so every timing figure through them is an estimate. The plane's timing
+views come from the plane's sign-off parasitics on the partitions' views;
+the flat session of run C05 finds the partitions' views at most 3.7 ps
+optimistic on hold into the top at FF, and the top keeps 5 ps of margin
+for it. The abstract leaves the notch open on every layer, where a view
+with the notch obstructed would keep the service controller out of it.

@@ -564,6 +564,51 @@ them at FF (run P14), which the top's hold repair covers.
      - 100 ps
      -
 
+The arrivals at the nine taps, measured on the routed plane with both
+levels' extracted parasitics joined at the partition pins (run C05,
+``make check-clock-tree``), at the input of each clock root: a
+partition's ``clkbuf_0_core_clk`` behind its clock pin, and the top's
+``clkbuf_0_core_clk``:
+
+.. list-table:: Tap arrivals from the ``core_clk`` pin (run C05)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Tap
+     - SS (ps)
+     - FF (ps)
+   * - ``u_port0``
+     - 235.8
+     - 193.9
+   * - ``u_port1``
+     - 247.4
+     - 202.6
+   * - ``u_port2``
+     - 238.1
+     - 194.9
+   * - ``u_port3``
+     - 237.4
+     - 194.4
+   * - ``u_port4``
+     - 231.7
+     - 190.4
+   * - ``u_port5``
+     - 227.9
+     - 186.8
+   * - ``u_port6``
+     - 240.4
+     - 197.3
+   * - ``u_port7``
+     - 239.8
+     - 197.5
+   * - the top's own tree
+     - 239.9
+     - 197.4
+
+They spread by 19.5 ps at SS and 15.8 ps at FF, against 20 ps. Root to
+flop, the latest register sits 528.0 ps behind the pin at SS and 379.3 ps
+at FF, and the registers of both levels spread by 40.2 and 38.6 ps.
+
 Port budgets count from the mean clock arrival at the port registers, so
 the tap spread, not the insertion, decides how far the link registers of
 the eight partitions lie from that mean.

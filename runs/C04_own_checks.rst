@@ -4,8 +4,9 @@ Run C04: own checks on the plane of run P14
 Every own check of the checks document ran on the final layouts of both levels: the partition's of
 run 016, with the netlist and parasitics that its sign-off wrote, and the plane's of run P14 (commit
 142196a), with the netlist and parasitics of ``signoff run signoff/chp_plane.toml --only
-parasitics,slack`` on that layout, which the whole sign-off of run P15 extracts again unchanged. The
-command was::
+parasitics,slack`` on that layout. The whole sign-off of run P15 judged the layout after the ECO's
+swap of three slow hold cells (commit 6f6b629), not this one, and run C05 repeats these checks there.
+The command was::
 
     make -k checks PLANE_SIGNOFF=build/signoff/plane.slack CHECKS_DIR=build/checks_c04b
 
@@ -54,7 +55,9 @@ The top repairs hold on the partitions' views. Two classes of path cross the bou
   apart at FF. Repaired on the views alone, these paths stood at +6.0 ps on the views and -8.6 ps
   flat (76 paths). The ECO now repairs them with that offset as extra margin, and they stand at
   +6.4 ps flat.
-* Partition outputs into the top's registers. Sign-off's timing on the views reads +8.4 ps at FF
+* Partition outputs into the top's registers (withdrawn in run C05: this session timed the nets
+  across the partitions' edges with pin capacitance alone, and the views are at most 3.7 ps
+  optimistic). Sign-off's timing on the views reads +8.4 ps at FF
   and flat timing +4.9 ps on this class, so the views are 3.5 ps optimistic here. Part of it is the
   extraction: the partition's fast view from the flow's own extraction gives ``xin_data[52]`` 1.5 ps
   later than the same view from sign-off's parasitics. The ECO keeps 5.0 ps of hold margin on the

@@ -123,4 +123,6 @@ top hold cells                 10.55%         8.77%          10%
 router violations              0              0
 ============================== ============== ============== ==========
 
-Sign-off and the own checks on this layout are in runs P15 and C04.
+The own checks on this layout are in run C04. Its first whole sign-off failed ``electrical`` on the
+slew of two hold cells, which the ECO now swaps for buffers (commit 6f6b629); the whole sign-off of
+that layout is run P15, and its own checks run C05.
