@@ -43,7 +43,12 @@ sign-off runs, 018 for the partition and P15 for the plane. They took
      -
      - the final DEF with the cell layouts merged in by KLayout; the
        plane's also holds the partition's GDS under ``chp_port``, placed
-       eight times (``chp_port-gds``, ``chp_plane-gds``)
+       eight times (``chp_port-gds``, ``chp_plane-gds``). Sign-off's
+       ``drc`` and ``lvs`` judged each GDS and passed: 0 markers judged
+       and 0 opens or shorts, the partition in run 018 (36 of its 100
+       windows) and the plane in run P15 (281 of its 1,404 windows); the
+       kit has no LVS deck, so ``lvs`` traced the metal to the cells' and
+       the register files' pins, and the register files have no layout
    * - ``chp_port.lef``
      -
      - the layout tool's abstract, every used layer closed over the die,

@@ -86,6 +86,10 @@ routed round, and routes again (commit 6f6b629): three cells changed and 19 nets
 this run's worst slew is 240.6 ps. That first run's record was lost with its machine; the figures
 above are this run's.
 
+Sign-off's extraction is part of the ECO stage's key, so ``make chp_plane-gds`` (and ``make views``,
+which calls it) runs the plane's ECO again after this run. In a copy of the clone's build it wrote the
+same final DEF, sha256 ``45ca257e...``: the views of run 018 are of the layout judged here.
+
 Not run or not judged
 ---------------------
 
