@@ -80,8 +80,44 @@ P15's, which the file now holds. The verdicts::
             fail wire_length_um: 7.8607e+05, recorded as 8.449e+05 (within 1.69e+04)
     SIGNOFF FAIL chp_plane (not signed off): 27 passed; failed: goals, record; not applicable: lock, frozen, antenna, rebuilt, faults
 
-Every other check passed, as in run P15. A second release run on the same layout, with the record
-file as committed at commit 5a55097, was started after it; its verdict follows when it ends.
+Every other check passed, as in run P15. A second release run on the same layout, from the clone
+brought to commit 5a55097 so that the record file holds run P15's figures, took 87 minutes and failed on
+``goals`` alone::
+
+    PASS  size         2 of 2 items passed, 26 s
+    PASS  structure    7 of 7 items passed, 36 s
+    PASS  design       14 of 14 items passed, 81 s
+    PASS  grid         7 of 7 items passed, 186 s
+    PASS  placement    4 of 4 items passed, 317 s
+    PASS  crossings    5 of 5 items passed, 343 s
+    PASS  lvs          7 of 7 items passed, 397 s
+    PASS  equiv        6 of 6 items passed, 449 s
+    PASS  macros       7 of 7 items passed, 466 s
+    PASS  parasitics   3 of 3 items passed, 626 s
+    PASS  electrical   13 of 13 items passed, 626 s
+    PASS  slack        39 of 39 items passed, 627 s
+    PASS  corners      11 of 11 items passed, 627 s
+    PASS  power        4 of 4 items passed, 971 s
+    PASS  rtl          7 of 7 items passed, 1142 s
+    PASS  ir           2 of 2 items passed, 1182 s
+    PASS  bench        16 of 16 items passed, 1450 s
+    PASS  coverage     3 of 3 items passed, 1452 s
+    PASS  routing      6 of 6 items passed, 2110 s
+    PASS  clocks       16 of 16 items passed, 2315 s
+    PASS  constrained  19 of 19 items passed, 2316 s
+    PASS  exceptions   3 of 3 items passed, 2316 s
+    PASS  sdc          23 of 23 items passed, 2318 s
+    PASS  gatesim      24 of 24 items passed, 2376 s
+    PASS  mutants      2 of 2 items passed, 4765 s
+    PASS  drc          3 of 3 items passed, 5203 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail bench_line_cycles: 8.163 (at most 8) [open: ...]
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL chp_plane (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The plane's release therefore fails on the line rate alone, the item that ``signoff/pending`` lists.
 
 Lock
 ----
