@@ -62,6 +62,7 @@ C04   142196a      flat FF    +345.0    0         +4.9      n/a       n/a       
 017   1072a18      place_dp   +130.2    0         n/a       n/a       not routed 3,760.9 partition with the speedup; 81be4d9 in the same flow +127.7, 3,759.3
 017   1072a18      grt        -116.8    -10,184   n/a       0         not routed 10,325.3 plane on placed partition views; 81be4d9 in the same flow -28.0, 8,840.9
 018   0c3ace3      signoff    +85.5     0         +8.2      n/a       0          4,136.4 partition from a clean clone, SIGNOFF PASS in sign-off and release run (018_release.rst)
+018   0c3ace3      release    +123.2    0         +8.0      n/a       0          8,447.9    plane release run, SIGNOFF FAIL on goals (line rate) alone, 28 checks pass (018_release.rst)
 P15   0c3ace3      sign-off   +123.2    0         +8.0      n/a       0          8,447.9    plane whole sign-off, SIGNOFF OPEN on goals (line rate) alone; IR 1.30% VDD, 1.74% VSS (P15_plane_signoff.rst)
 C05   49978f9      flat SS    +103.5    0         +21.1     n/a       n/a        8,447.9    parasitics joined at the partition pins; insertion 528.0 ps, taps 19.5 ps (C05_own_checks.rst)
 C05   49978f9      flat FF    +342.1    0         +5.7      n/a       n/a        8,447.9    link input +5.7 ps, partition to top +21.5 ps; views at most 3.7 ps optimistic
