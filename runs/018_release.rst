@@ -26,11 +26,12 @@ stands for this layout.
 The partition
 -------------
 
-The whole sign-off and the release run printed the same verdicts; the release run's::
+The whole sign-off and the release run printed the same verdicts; the release run's (the lock line in other
+words)::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked limits beside the clone, so nothing was compared)
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed
     PASS  size         2 of 2 items passed

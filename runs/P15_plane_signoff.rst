@@ -6,11 +6,11 @@ at commit 0c3ace3 from a clean clone (final DEF sha256 ``45ca257e...``), with th
 and GDS of the same clone, whose own sign-off passed (run 018). It took 101 minutes, most of it in
 ``drc`` (5,716 s) and ``mutants`` (4,992 s), which ran side by side.
 
-Verdicts, as the run printed them::
+Verdicts, as the run printed them (the lock line in other words)::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked limits beside the clone, so nothing was compared)
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed, 32 s
     PASS  structure    7 of 7 items passed, 41 s
