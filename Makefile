@@ -44,7 +44,7 @@ ci-bench-port:
 ci-bench-plane:
 	$(SIGNOFF) run signoff/chp_plane.toml --only lock,design,bench,coverage,mutants -j $(CI_PLANE_JOBS) --out $(BUILD)/signoff/chp_plane.ci
 
-ci-layout: ci-flow ci-equivalence ci-floorplan ci-early check-reset-x check-reset-x-cases check-flat-timing-cases check-clock-tree-cases check-stitch-spef-cases
+ci-layout: ci-flow ci-equivalence ci-floorplan ci-early check-reset-x check-reset-x-cases check-flat-timing-cases check-clock-tree-cases check-flat-shift-cases check-stitch-spef-cases
 
 # the top is synthesized against views of the placed partition, since CI routes nothing
 ci-early: ci-flow

@@ -28,6 +28,12 @@ runs them and expects the failure with a given message.
        worst path of each class
      - no negative slack
      - ``check-flat-timing-cases``, ``check-stitch-spef-cases``
+   * - ``check-flat-shift``
+     - the same in the shift mode, the worst scan hop of each class, each
+       scan port's slack and clocks, and the clock gates and scan flops
+       that the mode holds
+     - no negative slack, every gate open and every scan flop shifting
+     - ``check-flat-shift-cases``
    * - ``check-clock-tree``
      - the nine tap arrivals, root-to-flop insertion and flat skew at SS
        and FF
@@ -115,6 +121,42 @@ The judges read the figures that the sessions write. The bad cases are
 figure sets: one with a hold slack of -6.5 ps at FF, and one cut short
 as a session that stops would leave it. A good set must pass, to show
 that the judges can.
+
+Flat timing in shift
+--------------------
+
+``make check-flat-shift`` runs the same session in the ``shift`` mode
+(``scripts/flat_timing.sh`` with ``shift`` as its last argument) and
+writes ``build/checks/flat/shift.CORNER.*`` beside the functional
+session's files. It reads ``constraints/chp_plane.shift.sdc``, in which
+both clocks run at 10 ns, chain 9 shifts on ``ahb_clk`` and the other
+chains on ``core_clk``, and every port takes half the shift period.
+
+``scan_en`` and ``test_mode`` are held high at the top's ports, as the
+partition's own shift constraints hold them at its pins. In the flat
+netlist the constant reaches the partitions only through the top's
+buffers, so the session counts the clock gates and the scan flops whose
+``SE`` pin is at 1, over both levels, and the check fails unless every
+one is (2,344 gates and 61,071 flops).
+
+A scan hop is a path that ends on a scan flop's ``SI``, on the ``D`` of a
+lockup latch (``scan_lockup_N``) or on a ``scan_out`` port. The session
+writes the worst scan hop of each class beside the worst path of the
+class (``scan_top_to_partition`` and so on), and the worst setup and hold
+path from each ``scan_in`` port and to each ``scan_out`` port with the
+clocks that launch and capture it. The check fails on any negative
+slack, on a class or a class's scan hops without a path, on a scan port
+without a path, and on a scan port of chain 9 that is not timed on
+``ahb_clk`` at both ends, or of another chain on ``core_clk``. The
+lockup latches are timed as latches that open on the falling edge, so a
+hop that leaves one has half a shift period of hold margin. A session
+takes about five minutes.
+
+The bad cases in ``tests/cases/flat_shift/`` are figure sets: a hold
+slack of -3.2 ps on a scan hop from a partition into the top at FF, one
+partition's 276 clock gates left to their enables at SS, no scan hop
+between partitions, and chain 9's input timed on ``core_clk``. The good
+set (``tests/cases/flat_figures/good/shift.*``) must pass.
 
 Clock tree
 ----------

@@ -36,6 +36,19 @@ check-flat-timing: $(CHECKS_DIR)/flat/done
 check-clock-tree: $(CHECKS_DIR)/flat/done
 	python3 scripts/check_clock_tree.py --figures $(CHECKS_DIR)/flat --partial $(CHECKS_DIR)/flat/partial
 
+# the same session in the shift mode, at SS and FF, written as build/checks/flat/shift.CORNER.*
+.PHONY: check-flat-shift
+checks: check-flat-shift
+
+$(CHECKS_DIR)/flat/shift.done: $(FLAT_INPUTS) $(CHECK_SEQ_LIBS) scripts/flat_timing.sh scripts/flat_timing.tcl \
+  scripts/stitch_spef.py constraints/chp_plane.shift.sdc
+	@rm -f $@
+	sh scripts/flat_timing.sh $(CHECKS_DIR)/flat $(PORT_SIGNOFF) $(PLANE_SIGNOFF) $(BUILD)/chp_plane $(CHECKS_DIR)/liberty shift
+	@touch $@
+
+check-flat-shift: $(CHECKS_DIR)/flat/shift.done
+	python3 scripts/check_flat_timing.py --mode shift --figures $(CHECKS_DIR)/flat --partial $(CHECKS_DIR)/flat/shift.partial
+
 # layouts: the partition's final one, and the top's final one or else its latest stage, which
 # stands in with a note that fails the check
 CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
@@ -138,6 +151,20 @@ check-flat-timing-cases check-clock-tree-cases: check-%-cases:
 	  --partial tests/cases/flat_figures/good/partial > $(CHECKS_DIR)/cases/$*_good.log \
 	  || { echo "good figures: the check failed them, see $(CHECKS_DIR)/cases/$*_good.log"; exit 1; }
 	@echo "good figures: pass as expected"
+
+.PHONY: check-flat-shift-cases
+checks-cases: check-flat-shift-cases
+
+check-flat-shift-cases:
+	@mkdir -p $(CHECKS_DIR)/cases
+	@for case in tests/cases/flat_shift/*/; do \
+	  sh scripts/expect_failure.sh $${case}expect $(CHECKS_DIR)/cases/flat-shift_$$(basename $$case).log \
+	    python3 scripts/check_flat_timing.py --mode shift --figures $$case --partial $${case}partial || exit 1; \
+	done
+	@python3 scripts/check_flat_timing.py --mode shift --figures tests/cases/flat_figures/good \
+	  --partial tests/cases/flat_figures/good/partial > $(CHECKS_DIR)/cases/flat-shift_good.log \
+	  || { echo "good shift figures: the check failed them, see $(CHECKS_DIR)/cases/flat-shift_good.log"; exit 1; }
+	@echo "good shift figures: pass as expected"
 
 # scan shift through every chain, in Verilator with cell models made from the typical Liberty and
 # the project's clock gate model

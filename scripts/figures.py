@@ -6,6 +6,7 @@ LINE = {
     "path": re.compile(r"^path (max|min) (\w+) (?:none|(-?[0-9.]+) (\d+) (\S+) (\S+) (\S+) (\S+))$"),
     "tap": re.compile(r"^tap (\S+) (?:none.*|(-?[0-9.]+) (\S+))$"),
     "clock": re.compile(r"^clock (\S+) (?:none|flops (\d+) (insertion|skew) (-?[0-9.]+) (.*))$"),
+    "port": re.compile(r"^port (max|min) (\S+) (?:none|(-?[0-9.]+) (\S+) (\S+) (\S+) (\S+))$"),
     "plain": re.compile(r"^(\w+) (.+)$"),
 }
 
@@ -42,6 +43,7 @@ class Figures:
         self.paths = {}
         self.taps = {}
         self.clocks = {}
+        self.ports = {}
 
     def text(self, key):
         return self.plain.get(key, "missing")
@@ -87,8 +89,13 @@ def read_figures(judge, path):
             else:
                 figures.clocks.setdefault(clock, {})[kind] = (int(count), float(value), rest.split())
             continue
+        found = LINE["port"].match(line)
+        if found:
+            side, name, slack, launch, capture, start, end = found.groups()
+            figures.ports[f"{side} {name}"] = "none" if slack is None else (float(slack), launch, capture, start, end)
+            continue
         found = LINE["plain"].match(line)
-        if found and not line.startswith(("path ", "tap ", "clock ")):
+        if found and not line.startswith(("path ", "tap ", "clock ", "port ")):
             figures.plain[found.group(1)] = found.group(2)
             continue
         judge.fail(f"{path}: line not understood: {line}")

@@ -1,7 +1,8 @@
-# figures go to $OUT/$CORNER.figures, one "key value..." line each, ending with "end"
+# figures go to $STEM.figures, one "key value..." line each, ending with "end"
 set corner $::env(CORNER)
-set out $::env(OUT)
-file mkdir $out
+set mode $::env(MODE)
+set stem $::env(STEM)
+file mkdir [file dirname $stem]
 suppress_msg 1212
 
 foreach lib $::env(LIBS) {
@@ -38,11 +39,28 @@ proc capture {script} {
   return $text
 }
 
-set figures [open $out/$corner.figures w]
+set figures [open $stem.figures w]
 puts $figures "corner $corner"
 puts $figures "top_netlist $::env(TOP_NETLIST)"
 puts $figures "top_spef [expr {$::env(TOP_SPEF) eq "" ? "none" : $::env(TOP_SPEF)}]"
 puts $figures "partitions [llength $partitions]"
+
+# shift holds test_mode and scan_en high at both levels, as the partition's own shift constraints do.
+# The top's case analysis reaches the partitions only through the top's buffers, so every clock gate
+# and scan flop is counted to show that it did.
+if {$mode eq "shift"} {
+  puts $figures "mode $mode"
+  foreach {name pattern} {clock_gates_open ICG* scan_enables_high SDFH*} {
+    set cells [get_cells -hierarchical -filter "ref_name =~ $pattern"]
+    set held 0
+    foreach cell $cells {
+      if {[sta::pin_sim_logic_value [get_pins [get_full_name $cell]/SE]] eq "1"} {
+        incr held
+      }
+    }
+    puts $figures "$name $held [llength $cells]"
+  }
+}
 
 # whole plane
 foreach {side name} {max setup min hold} {
@@ -63,12 +81,19 @@ proc level {pin} {
   return top
 }
 
+# a scan hop ends on a scan flop's SI, a lockup latch or a scan_out port
+proc scan_hop {pin} {
+  regexp {(/SI|scan_lockup_[0-9]+/D|^scan_out\[[0-9]+\])$} [get_full_name $pin]
+}
+
 # every endpoint's worst hold path across the boundary, for the comparison with the views
 # (scripts/view_flat.py): class, endpoint, startpoint, slack
-set endpoints [open $out/$corner.endpoints w]
+set endpoints [open $stem.endpoints w]
 foreach side {max min} {
   set worst {}
   set failing {}
+  set scan_worst {}
+  set scan_failing {}
   set boundary {}
   foreach end [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1] {
     set start [get_property $end startpoint]
@@ -103,12 +128,26 @@ foreach side {max min} {
     if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
       dict set worst $class [list $slack $start $finish $from $to]
     }
+    if {$mode eq "shift" && [scan_hop $finish]} {
+      if {$slack < 0} {
+        dict incr scan_failing scan_$class
+      }
+      if {![dict exists $scan_worst scan_$class] || $slack < [lindex [dict get $scan_worst scan_$class] 0]} {
+        dict set scan_worst scan_$class [list $slack $start $finish $from $to]
+      }
+    }
+  }
+  set classes {top_to_partition partition_to_top partition_to_partition within_partition within_top}
+  if {$mode eq "shift"} {
+    set worst [dict merge $worst $scan_worst]
+    set failing [dict merge $failing $scan_failing]
+    lappend classes {*}[lmap class $classes { string cat scan_ $class }]
   }
   foreach key [lsort [dict keys $boundary]] {
     lassign [split $key ,] owner way
     puts $figures [format "boundary_%s_%s_%s %.2f" $side $owner $way [dict get $boundary $key]]
   }
-  foreach class {top_to_partition partition_to_top partition_to_partition within_partition within_top} {
+  foreach class $classes {
     if {![dict exists $worst $class]} {
       puts $figures "path $side $class none"
       continue
@@ -120,12 +159,33 @@ foreach side {max min} {
     set text [capture {
       report_checks -path_delay $side -from $start -to $finish -format full_clock_expanded -digits 2
     }]
-    set report [open $out/$corner.$side.$class.rpt w]
+    if {![regexp {slack \((MET|VIOLATED)\)} $text]} {
+      error "no report of the worst $side path of $class"
+    }
+    set report [open $stem.$side.$class.rpt w]
     puts $report $text
     close $report
   }
 }
 close $endpoints
+
+# scan ports against the shift budgets, with the clocks that launch and capture at each
+if {$mode eq "shift"} {
+  foreach name [lsort -dictionary [lmap port [get_ports {scan_in* scan_out*}] { get_full_name $port }]] {
+    set port [get_ports $name]
+    set way [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    foreach side {max min} {
+      set path [lindex [find_timing_paths $way $port -path_delay $side] 0]
+      if {$path eq ""} {
+        puts $figures "port $side $name none"
+        continue
+      }
+      puts $figures [format "port %s %s %.2f %s %s %s %s" $side $name [get_property $path slack] \
+        [get_full_name [get_property $path startpoint_clock]] [get_full_name [get_property $path endpoint_clock]] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
 
 # clock network of core_clk from its port: each net that a buffer, inverter or clock gate drives,
 # down to the partitions' clock pins and the top's registers
