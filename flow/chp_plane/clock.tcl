@@ -372,12 +372,14 @@ puts "clock: [llength $htree_cells] cells and [llength $htree_nets] nets in the 
 estimate_parasitics -placement
 
 # the top's registers wait behind its tap, one delay buffer at a time, until their mean meets the
-# partitions' registers
+# partitions' registers at the fast corner, where hold binds. The top's LVT tree scales less than the
+# partitions' RVT trees between the corners, so met at the slow corner it stood 13 to 17 ps after them
+# at the fast one, on every path from a partition into the top.
 set padding 0
 set tail $top_tap
 while 1 {
-  set gap [expr {[partition_mean slow] - [top_mean slow]}]
-  puts [format "clock: top registers %+.1f ps from the partitions' at the slow corner behind %d delay buffers" [expr {-$gap}] $padding]
+  set gap [expr {[partition_mean fast] - [top_mean fast]}]
+  puts [format "clock: top registers %+.1f ps from the partitions' at the fast corner behind %d delay buffers" [expr {-$gap}] $padding]
   if {$gap < $clock_padding_step / 2} break
   incr padding
   set delay [htree_cell clk_top_delay_$padding $clock_padding_buffer [list [expr {$centre_x + 2.0 + 1.5 * $padding}] [lindex [dict get $taps top] 1]]]

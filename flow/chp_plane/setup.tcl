@@ -77,9 +77,12 @@ set clock_wire_layer M6
 # the top's tree spans the band, 514 um, and takes strong LVT buffers to stay near the partition's
 # insertion: 253 to 265 ps at placement at the slow corner, against 245 to 257 ps in the partition.
 # RVT buffers of BUFx8 to BUFx16f took 316 to 338 ps, and BUFx4 and BUFx8 390 ps. A limit of 45 ps
-# lets it balance the clock gates' branches without stretching the rest.
+# lets it balance the clock gates' branches without stretching the rest. BUFx12 and up keep its
+# registers about 6 ps before the partitions' at FF (31 ps at SS): with BUFx6f and BUFx8 leaves they
+# stood 13 ps after them at FF, and the paths from the partitions into the top took 6,452 hold cells
+# (run P17).
 set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_skew_limit 45.0
 # the top's registers wait behind its tap for the partition's own insertion, in steps of one buffer,
 # which adds about 40 ps behind the tap
