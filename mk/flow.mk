@@ -86,7 +86,7 @@ $(BUILD)/%/route.key: $(BUILD)/%/grt.key FORCE
 # the ECO also runs again when sign-off has extracted a layout other than the last
 eco_parasitics = $(shell cat $(BUILD)/signoff/$(1)/parasitics/*.spef 2>/dev/null | grep -v '^\*DATE' | sha256sum)
 $(BUILD)/%/eco.key: $(BUILD)/%/route.key FORCE
-	$(call write_key,$< flow/$*/eco.tcl,$(call eco_parasitics,$*))
+	$(call write_key,$< flow/$*/eco.tcl $(wildcard flow/$*/htree_trim.tcl),$(call eco_parasitics,$*))
 
 # stages
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.key

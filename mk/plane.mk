@@ -40,6 +40,25 @@ $(PLANE_PORT_ABSTRACT): FORCE
 $(BUILD)/chp_plane/floorplan.key: $(PLANE_PORT_ABSTRACT)
 $(BUILD)/chp_plane/%: SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*
 
+# the H-tree's trim from sign-off's parasitics of the final layout: run the plane's sign-off first,
+# then this, then the flow again from the ECO
+TRIM_SIGNOFF = $(BUILD)/signoff/chp_plane
+.PHONY: chp_plane-trim
+chp_plane-trim:
+	@test -f $(TRIM_SIGNOFF)/parasitics/SS.spef -a -f $(TRIM_SIGNOFF)/parasitics/FF.spef \
+	  || { echo "no parasitics from sign-off in $(TRIM_SIGNOFF)"; exit 1; }
+	@python3 -c 'import json, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
+	  sys.exit(0 if sys.argv[2] in [value for key, value in inputs.items() if key.endswith("chp_plane/final/chp_plane.def")] else 1)' \
+	  $(TRIM_SIGNOFF)/report.json $$(sha256sum < $(BUILD)/chp_plane/final/chp_plane.def | cut -d' ' -f1) \
+	  || { echo "sign-off in $(TRIM_SIGNOFF) read another layout than $(BUILD)/chp_plane/final"; exit 1; }
+	$(MAKE) --no-print-directory $(BUILD)/chp_plane/trim.run
+
+$(BUILD)/chp_plane/trim.run: $(BUILD)/%/trim.run: FORCE
+	$(call run_logged,$(stage_env) $(corner_env) TRIM_OUT=flow/chp_plane/htree_trim.tcl \
+	  TRIM_PARASITICS="slow $(TRIM_SIGNOFF)/parasitics/SS.spef fast $(TRIM_SIGNOFF)/parasitics/FF.spef" \
+	  TRIM_LAYOUT=$$(sha256sum < $(BUILD)/chp_plane/final/chp_plane.def | cut -d' ' -f1) $(PNR_RUN) flow/chp_plane/trim.tcl,trim)
+	@cat flow/chp_plane/htree_trim.tcl
+
 # picture of the placed plane
 .PHONY: chp_plane-image
 chp_plane-image: $(BUILD)/chp_plane/place_dp.odb

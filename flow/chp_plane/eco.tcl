@@ -28,6 +28,14 @@ proc drc_count {file} {
 # stand later, and by as much the link inputs reached the partitions' registers earlier flat than
 # here (run P14: -8.6 ps flat against +6.0 ps here, the means 17.2 ps apart). Their minimum input
 # delay is lowered by that offset for the repair; sign-off keeps the budget as written.
+# the H-tree's trim, chosen on sign-off's parasitics by make chp_plane-trim
+source flow/chp_plane/htree_trim.tcl
+foreach name $htree_trim {
+  unset_dont_touch [get_cells $name]
+  replace_cell $name $htree_slower_inverter
+  set_dont_touch [get_cells $name]
+}
+
 set link_offset [expr {[top_mean fast] - [partition_mean fast]}]
 puts [format "eco: top registers %+.1f ps from the partitions' at FF" $link_offset]
 if {$link_offset > 0} {

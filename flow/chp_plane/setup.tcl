@@ -66,6 +66,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
 # taps, in the fence's window.
 set htree_layers M6-M7
 set htree_inverter INVx11_ASAP7_75t_L
+# the routed tree is trimmed with the RVT twin of the stage
+set htree_slower_inverter INVx11_ASAP7_75t_R
 set htree_root_buffer BUFx12_ASAP7_75t_L
 # the trunk's last stage drives the nine branch inverters at the centre
 set htree_centre_inverter CKINVDCx20_ASAP7_75t_L
