@@ -318,25 +318,27 @@ margin on the hop to the neighbour. The top has 10 chains, which never mix
 
    * - Chain
      - Route
-     - Length (flops, estimate)
+     - Length (flops, traced)
    * - 0 to 3
      - from the notch edge west along the south row, chain i of ports 4,
        3, 2, 1 and 0 in turn, back to the notch edge in the band
-     - 5 x 1,375, about 6,900
+     - 8,270 (chain 3: 8,275)
    * - 4 to 7
      - from the notch edge to port 7, west along the north row, chain
        i - 4 of ports 7, 6 and 5, back in the band
-     - 3 x 1,375, about 4,100
+     - 4,962 (chain 7: 4,965)
    * - 8
      - the top's ``core_clk`` flops, ordered by location
-     - about 4,400
+     - 8,046
    * - 9
      - the ``ahb_clk`` flops
-     - about 100
+     - 89
 
 Within a row each hop crosses one 4 um channel, from the scan output at the
 west end of one partition's crossbar edge to the scan input at the east
-end of the next. The longest chain shifts in about 70 us at 100 MHz.
+end of the next. The lengths are those that the scan shift check traces on the final
+netlists (run C05). The longest chain, chain 3, shifts in 82.75 us at
+100 MHz.
 
 Floorplan
 ---------
