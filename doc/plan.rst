@@ -539,14 +539,28 @@ the short branches that zigzag across the band. The arrivals then agree
 at SS and at FF alike. With fewer than four hops a short branch has no
 way to take up the longest branch's length inside the band.
 
+Routing leaves the branches unequal all the same. In the band the rails'
+via stacks put an M6 pad under every strap on every rail, so under the
+doubled spacing about one M6 track a row is free for a hop, and the
+buses take the same tracks. A hop that finds its track taken jogs, and
+which hops do depends on the routing of everything else. The ECO
+therefore trims the routed tree: chosen stages of the early branches take
+the RVT twin of INVx11, which has the same footprint and pins, so no wire
+moves. ``make chp_plane-trim`` chooses them on sign-off's parasitics of
+the final layout and writes ``flow/chp_plane/htree_trim.tcl`` (run P16).
+The list holds for the layout it was chosen on, and is chosen again
+whenever the band is rerouted.
+
 Each partition builds its own tree from its pin, a BUFx16f root over
 BUFx6f to BUFx16f levels. The top's tree starts at its tap and is built
-of LVT buffers, BUFx6f to BUFx24, so that it spans the 514 um band in
-about the partition's latency. Where the top's registers come out earlier
-than the partitions' at SS, delay buffers after the top's tap close the
-gap. LVT and RVT trees do not scale alike between the corners, so the
-top's registers that meet the partitions' at SS stand about 17 ps after
-them at FF (run P14), which the top's hold repair covers.
+of LVT buffers, BUFx12 to BUFx24, so that it spans the 514 um band in
+less than the partition's latency. LVT and RVT trees do not scale alike
+between the corners, and hold binds at FF, so the top's registers are
+matched to the partitions' there: they stand 6.4 ps before them at FF
+and 32.3 ps before at SS (run P17), which the setup margin of the paths
+from the partitions into the top covers. Where the top's registers would
+stand more than 20 ps before the partitions' at FF, delay buffers after
+the top's tap close the gap.
 
 .. list-table::
    :header-rows: 1
@@ -557,7 +571,7 @@ them at FF (run P14), which the top's hold repair covers.
      - Plan
    * - tap spread
      - 20 ps
-     - matched branches
+     - matched branches, trimmed once routed
    * - insertion, root to flop
      - 600 ps
      - 230 ps H-tree, 270 ps below the tap, 5% derate, 75 ps margin
@@ -567,49 +581,75 @@ them at FF (run P14), which the top's hold repair covers.
      -
 
 The arrivals at the nine taps, measured on the routed plane with both
-levels' extracted parasitics joined at the partition pins (run C05,
-``make check-clock-tree``), at the input of each clock root: a
-partition's ``clkbuf_0_core_clk`` behind its clock pin, and the top's
-``clkbuf_0_core_clk``:
+levels' extracted parasitics joined at the partition pins (``make
+check-clock-tree``), at the input of each clock root: a partition's
+``clkbuf_0_core_clk`` behind its clock pin, and the top's
+``clkbuf_0_core_clk``. Run C05 is release 1.0 before the trim, run P16
+the trimmed tree:
 
-.. list-table:: Tap arrivals from the ``core_clk`` pin (run C05)
+.. list-table:: Tap arrivals from the ``core_clk`` pin
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
    * - Tap
-     - SS (ps)
-     - FF (ps)
+     - C05, SS (ps)
+     - C05, FF (ps)
+     - P16, SS (ps)
+     - P16, FF (ps)
    * - ``u_port0``
      - 235.8
      - 193.9
+     - 243.9
+     - 195.0
    * - ``u_port1``
      - 247.4
      - 202.6
+     - 243.3
+     - 199.2
    * - ``u_port2``
      - 238.1
      - 194.9
+     - 242.5
+     - 196.1
    * - ``u_port3``
      - 237.4
      - 194.4
+     - 242.2
+     - 195.5
    * - ``u_port4``
      - 231.7
      - 190.4
+     - 244.5
+     - 196.2
    * - ``u_port5``
      - 227.9
      - 186.8
+     - 243.9
+     - 195.5
    * - ``u_port6``
      - 240.4
      - 197.3
+     - 243.0
+     - 199.6
    * - ``u_port7``
      - 239.8
      - 197.5
+     - 243.4
+     - 196.9
    * - the top's own tree
      - 239.9
      - 197.4
+     - 240.4
+     - 195.2
+   * - spread
+     - 19.5
+     - 15.8
+     - 4.1
+     - 4.6
 
-They spread by 19.5 ps at SS and 15.8 ps at FF, against 20 ps. Root to
-flop, the latest register sits 528.0 ps behind the pin at SS and 379.3 ps
-at FF, and the registers of both levels spread by 40.2 and 38.6 ps.
+Root to flop, the latest register sits 524.6 ps behind the pin at SS and
+365.0 ps at FF (528.0 and 379.3 ps in run C05), and the registers of
+both levels spread by 57.6 and 22.4 ps.
 
 Port budgets count from the mean clock arrival at the port registers, so
 the tap spread, not the insertion, decides how far the link registers of

@@ -66,4 +66,8 @@ C04   142196a      flat FF    +345.0    0         +4.9      n/a       n/a       
 P15   0c3ace3      sign-off   +123.2    0         +8.0      n/a       0          8,447.9    plane whole sign-off, SIGNOFF OPEN on goals (line rate) alone; IR 1.30% VDD, 1.74% VSS (P15_plane_signoff.rst)
 C05   49978f9      flat SS    +103.5    0         +21.1     n/a       n/a        8,447.9    parasitics joined at the partition pins; insertion 528.0 ps, taps 19.5 ps (C05_own_checks.rst)
 C05   49978f9      flat FF    +342.1    0         +5.7      n/a       n/a        8,447.9    link input +5.7 ps, partition to top +21.5 ps; views at most 3.7 ps optimistic
+P16   3e413e9      flat SS    +103.5    0         +25.0     n/a       n/a        8,075.6    H-tree trimmed on sign-off's parasitics, ten RVT stages; taps 4.1 ps, insertion 524.6 ps (P16_plane_taps.rst)
+P16   3e413e9      flat FF    +342.0    0         +7.6      n/a       n/a        8,075.6    taps 4.6 ps (11.9 and 9.1 ps untrimmed; three attempts taken back)
+P17   178361e      eco        +116.7    0         +4.8      0         0          8,075.6    plane, top's tree of BUFx12 and up; top's registers 6.4 ps before the partitions' at FF (P17_plane_top_tree.rst)
+P17   3e413e9      hold cells n/a       n/a       n/a       n/a       n/a        8,075.6    top 5,428 (4.91%) from 10,617 (8.98%); partition to top 1,925 from 6,452; views within 3.7 ps at registers
 ===== ============ ========== ========= ========= ========= ========= ========== ===================================
