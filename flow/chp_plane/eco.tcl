@@ -18,16 +18,6 @@ proc drc_count {file} {
   return $count
 }
 
-# hold on the routed clocks. Global routes had put the H-tree's taps 36 to 61 ps apart where the
-# routed tree has 11 to 23, so the link inputs that global routing had repaired missed hold again
-# once routed, by 17.6 ps at the fast corner. A round can shift the port buffers in the strips to
-# make room, which moved one link input from +5 to -10 ps, so rounds go on until hold is met.
-# Flat timing counts the link inputs' budget from the mean arrival over every register, which the
-# partitions' registers dominate, where the top's own timing on the partitions' views sees the top's
-# registers alone. The top's LVT tree meets the partitions' RVT trees at SS, but at FF its registers
-# stand later, and by as much the link inputs reached the partitions' registers earlier flat than
-# here (run P14: -8.6 ps flat against +6.0 ps here, the means 17.2 ps apart). Their minimum input
-# delay is lowered by that offset for the repair; sign-off keeps the budget as written.
 # the H-tree's trim, chosen on sign-off's parasitics by make chp_plane-trim
 source flow/chp_plane/htree_trim.tcl
 foreach name $htree_trim {
@@ -36,6 +26,17 @@ foreach name $htree_trim {
   set_dont_touch [get_cells $name]
 }
 
+# hold on the routed clocks. Global routes had put the H-tree's taps 36 to 61 ps apart where the
+# routed tree has 11 to 23, so the link inputs that global routing had repaired missed hold again
+# once routed, by 17.6 ps at the fast corner. A round can shift the port buffers in the strips to
+# make room, which moved one link input from +5 to -10 ps, so rounds go on until hold is met.
+# Flat timing counts the link inputs' budget from the mean arrival over every register, which the
+# partitions' registers dominate, where the top's own timing on the partitions' views sees the top's
+# registers alone. Where the top's registers stand after the partitions' at FF, the link inputs
+# reach the partitions' registers earlier flat than here by as much (run P14: -8.6 ps flat against
+# +6.0 ps here, the means 17.2 ps apart), and their minimum input delay is lowered by that offset for
+# the repair; sign-off keeps the budget as written. Since run P17 the top's registers stand before
+# the partitions' at FF, and nothing is lowered.
 set link_offset [expr {[top_mean fast] - [partition_mean fast]}]
 puts [format "eco: top registers %+.1f ps from the partitions' at FF" $link_offset]
 if {$link_offset > 0} {
