@@ -232,13 +232,14 @@ eight levels of BUFx4 and BUFx8.
    * - H-tree, pin to tap
      - 230
      - root, trunk stage and a branch of four 66.5 um hops of LVT INVx11
-       stages, matched on every branch
+       stages, matched on every branch and trimmed with RVT twins once
+       routed
    * - below the tap
      - 270
      - the partition's tree, a BUFx16f root over BUFx6f to BUFx16f levels
-       (245 to 257 ps at placement), and the top's LVT tree of BUFx6f to
-       BUFx24 (253 to 265 ps at placement), padded to meet the
-       partitions' mean at SS
+       (245 to 257 ps at placement), and the top's LVT tree of BUFx12 to
+       BUFx24, whose registers meet the partitions' mean at FF and stand
+       about 32 ps before it at SS
    * - late derate, 5%
      - 25
      - on the 500 ps above
@@ -249,25 +250,26 @@ eight levels of BUFx4 and BUFx8.
      - 600
      -
 
-Run C05 measured 528.0 ps at SS, the latest register in ``u_port1``, and
-379.3 ps at FF, with the taps at 227.9 to 247.4 ps at SS: 72 ps inside the
-limit, three of them left of the 75 ps margin. Since run C05 the flat
-session joins the two levels' parasitics at the partition pins, which
-adds the wire of each partition's clock port to its tree (about 8 ps at
-SS); on the same layout without it the session read 516.3 ps.
+Run C06 measured 524.6 ps at SS, the latest register in ``u_port5``, and
+365.0 ps at FF, with the taps at 240.4 to 244.5 ps at SS after the trim
+of run P16: 75.4 ps inside the limit. Run C05 had measured 528.0 ps with
+the taps at 227.9 to 247.4 ps. The flat session joins the two levels'
+parasitics at the partition pins, which adds the wire of each
+partition's clock port to its tree (about 8 ps at SS).
 
-The top's own tree starts at its tap, so the top's flops and the
-partitions' flops see the same mean arrival at SS. Since port budgets
-count from the mean arrival, the split matters for skew and hold, not for
-the port budgets.
+The top's own tree starts at its tap. Its registers stand 6.4 ps before
+the partitions' at FF and 32.3 ps before at SS (run P17), so paths from
+the partitions into the top need less hold and give up that much setup
+at SS. Since port budgets count from the mean arrival, the split matters
+for skew and hold, not for the port budgets.
 
 Each instance at its boundary
 -----------------------------
 
 The budgets above split each boundary cycle between the levels, and each
 level met its share on its own: the partition in its sign-off with its
-port delays (run 018), the top on the partitions' views (run P15). The
-flat session of run C05 times each path across a boundary whole, from
+port delays (run 019), the top on the partitions' views (run 019). The
+flat session of run C06 times each path across a boundary whole, from
 the launching register in one level to the capturing register in the
 other, with both levels' extracted parasitics joined at the pins, so its
 budget is the whole cycle: no negative slack. The table gives, for each
@@ -277,7 +279,7 @@ which are the binding corners, and the arrival of ``core_clk`` at the
 input of its clock root, after the H-tree's tap and the partition's clock
 pin (``scripts/flat_timing.tcl``, figures ``boundary_*`` and ``tap``).
 
-.. list-table:: Flat boundary slack and tap arrival of each instance (run C05)
+.. list-table:: Flat boundary slack and tap arrival of each instance (run C06)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -289,76 +291,78 @@ pin (``scripts/flat_timing.tcl``, figures ``boundary_*`` and ``tap``).
      - Tap, SS (ps)
      - Tap, FF (ps)
    * - ``u_port0``
-     - +218.3
-     - +143.3
-     - +8.3
-     - +24.5
-     - 235.8
-     - 193.9
-   * - ``u_port1``
-     - +146.2
-     - +125.8
-     - +8.2
-     - +21.5
-     - 247.4
-     - 202.6
-   * - ``u_port2``
-     - +125.8
-     - +130.4
-     - +6.1
-     - +26.9
-     - 238.1
-     - 194.9
-   * - ``u_port3``
-     - +130.4
-     - +124.5
-     - +5.7
-     - +26.1
-     - 237.4
-     - 194.4
-   * - ``u_port4``
-     - +124.5
-     - +148.4
-     - +11.4
-     - +28.9
-     - 231.7
-     - 190.4
-   * - ``u_port5``
-     - +189.9
-     - +130.4
-     - +6.8
+     - +214.0
+     - +132.3
+     - +19.5
      - +28.8
-     - 227.9
-     - 186.8
+     - 243.9
+     - 195.0
+   * - ``u_port1``
+     - +132.3
+     - +134.3
+     - +8.1
+     - +21.9
+     - 243.3
+     - 199.2
+   * - ``u_port2``
+     - +134.3
+     - +126.5
+     - +15.3
+     - +22.3
+     - 242.5
+     - 196.1
+   * - ``u_port3``
+     - +126.5
+     - +132.4
+     - +14.8
+     - +23.2
+     - 242.2
+     - 195.5
+   * - ``u_port4``
+     - +132.4
+     - +156.9
+     - +9.7
+     - +53.6
+     - 244.5
+     - 196.2
+   * - ``u_port5``
+     - +206.7
+     - +136.2
+     - +19.5
+     - +32.4
+     - 243.9
+     - 195.5
    * - ``u_port6``
-     - +149.3
-     - +128.0
-     - +8.7
-     - +23.0
-     - 240.4
-     - 197.3
+     - +136.2
+     - +127.9
+     - +7.6
+     - +22.9
+     - 243.0
+     - 199.6
    * - ``u_port7``
-     - +128.0
-     - +158.7
-     - +10.1
-     - +23.9
-     - 239.8
-     - 197.5
+     - +127.9
+     - +209.2
+     - +7.8
+     - +24.0
+     - 243.4
+     - 196.9
    * - top's own tree
      -
      -
      -
      -
-     - 239.9
-     - 197.4
+     - 240.4
+     - 195.2
 
 Every instance meets its budget at its boundary. The lowest hold figures
-are the link inputs into the partitions (5.7 ps into ``u_port3``), which
-the top's repair gives the offset of the partitions' registers from the
-top's at FF as margin (run P14); the lowest setup is 124.5 ps, a scan hop
-from ``u_port3`` into ``u_port4``. The taps spread by 19.5 ps at SS and
-15.8 ps at FF, within the plan's 20 ps; ``u_port1`` and the top's own tree
-are the latest at SS, and ``u_port5`` the earliest.
+are the link inputs into the partitions (7.6 ps into ``u_port6``). The
+top's repair lowers their minimum input delay by the offset of the top's
+registers after the partitions' at FF (run P14); with the top's registers
+now before the partitions' there (run P17) it lowers nothing. The lowest
+setup is 126.5 ps, a scan hop
+from ``u_port2`` into ``u_port3``. The taps spread by 4.1 ps at SS and
+4.6 ps at FF, within the plan's 20 ps; ``u_port4`` is the latest at SS
+and the top's own tree the earliest.
 
 Timing exceptions
 -----------------

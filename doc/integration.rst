@@ -24,13 +24,15 @@ the build folder's own layouts, and ``VIEWS_SOURCE`` names another build
 folder. ``make views-timing`` then times each level from its views alone
 in the open timer, as an integrator's timer reads them.
 
-The views listed here were made from the layouts of the release run
-(run 018): the partition and the plane that ``make chp_port-gds`` and
-``make chp_plane-gds`` build at commit 0c3ace3 (final DEFs sha256
-``7750c990...`` and ``45ca257e...``), and the extraction of their
-sign-off runs, 018 for the partition and P15 for the plane. They took
-89 s to make and check (``make views``), and the read-back took 380 s
-(``make views-timing``).
+The views listed here were made from the layouts of release 1.1 (run
+019): the partition and the plane that ``make chp_port-gds`` and ``make
+chp_plane-gds`` build at commit 89274a7 (final DEFs sha256
+``7750c990...`` and ``400a43bf...``), and the extraction of their
+sign-off runs in run 019. ``make views`` ran in the release clone after
+``make signoff``; it ran the plane's ECO again, since sign-off had
+extracted, which wrote the same DEF, and merged the plane's GDS again
+from it. The views took 99 s to make and check, and the read-back took
+198 s (``make views-timing``).
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +47,8 @@ sign-off runs, 018 for the partition and P15 for the plane. They took
        plane's also holds the partition's GDS under ``chp_port``, placed
        eight times (``chp_port-gds``, ``chp_plane-gds``). Sign-off's
        ``drc`` and ``lvs`` judged each GDS and passed: 0 markers judged
-       and 0 opens or shorts, the partition in run 018 (36 of its 100
-       windows) and the plane in run P15 (281 of its 1,404 windows); the
+       and 0 opens or shorts, the partition (36 of its 100 windows) and
+       the plane (281 of its 1,404 windows) in run 019; the
        kit has no LVS deck, so ``lvs`` traced the metal to the cells' and
        the register files' pins, and the register files have no layout
    * - ``chp_port.lef``
@@ -70,7 +72,7 @@ sign-off runs, 018 for the partition and P15 for the plane. They took
        plane's instantiates ``chp_port`` and does not define it
    * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - SS, TT, FF
-     - sign-off's extraction of the final layout (runs 018 and P15); ASAP7
+     - sign-off's extraction of the final layout (run 019); ASAP7
        has one set of extraction rules, so the three files hold the same
        values
    * - ``<level>.func.sdc``, ``<level>.shift.sdc``
@@ -90,8 +92,7 @@ model tighter than the layout where such an exception meets a port. The
 ``scan_en`` and ``test_mode`` pins are timed as ordinary inputs in every
 view.
 
-Read back from the views alone (``make views-timing``), each level times
-within 2.2 ps of its sign-off run:
+Read back from the views alone (``make views-timing``, run 019):
 
 .. list-table::
    :header-rows: 1
@@ -113,20 +114,29 @@ within 2.2 ps of its sign-off run:
      - +4,795.2
      - +9.8
    * - ``chp_plane``, ``func``
-     - +123.2
-     - +21.1
-     - +340.9
-     - +8.0
+     - +124.2
+     - +25.0
+     - +340.8
+     - **-0.6**
    * - ``chp_plane``, ``shift``
-     - +932.4
-     - +22.6
-     - +1,045.2
-     - +8.0
+     - +861.1
+     - +28.2
+     - +1,014.4
+     - +8.2
 
-Sign-off gave +85.5 ps setup and +8.2 ps hold for the partition (run
-018), and +123.2 ps setup at SS and +8.0 ps hold at FF for the plane (run
-P15). The plane's worst hold in the read-back is a scan input in the
-top, ``u_xbar_sched.accept_pointer[23]/SI``, at FF.
+Sign-off gave +85.5 ps setup and +8.2 ps hold for the partition, and
++124.2 ps setup at SS and +3.3 ps hold at FF for the plane (run 019).
+The plane's read-back misses hold at FF by 0.6 ps on one link input
+(``lnk7_rx_dat_data[6]`` at ``u_port7``, and two more at -0.1 and 0.0
+ps), which sign-off times at +3.3 ps and the flat session at +7.6 ps.
+The open timer reads the link inputs' budget at the partition pin with
+the partition's fast view, 3.9 ps tighter than sign-off. The top's
+repair kept 5 ps on its own extraction for these inputs, and lowered
+their minimum input delay by the top's offset after the partitions'
+registers until release 1.0 (run P14); with the top's registers now
+before the partitions' at FF (run P17) no such margin is added. An
+integrator who times the plane from its views alone will see these
+three endpoints at or just below zero.
 
 Outline and notch
 -----------------
@@ -236,12 +246,14 @@ be at least as strong as a BUFx8 at the pin, whose capacitance is 2.31 fF
 in the SS view, since the port budgets count from the mean arrival timed
 with that driver; a weaker one was not timed. The timing views model an
 ideal edge: with it the plane's own
-registers see core_clk 441.4 ps after the pin at SS, 362.5 ps at TT and
-322.3 ps at FF on average (``make views``). Timed flat over both levels,
-the taps spread by 19.5 ps at SS and 15.8 ps at FF, against 20 ps, and
-the latest flop sits 528.0 ps behind the pin at SS and 379.3 ps at FF,
-against 600 ps (run C05; the taps are listed in the plan's clock
-section).
+registers see core_clk 419.9 ps after the pin at SS, 343.7 ps at TT and
+304.5 ps at FF on average (``make views``). Timed flat over both levels,
+the taps spread by 4.1 ps at SS and 4.6 ps at FF, against 20 ps, and
+the latest flop sits 524.6 ps behind the pin at SS and 365.0 ps at FF,
+against 600 ps (run C06; the taps are listed in the plan's clock
+section). Ten of the H-tree's stages are the RVT twin of INVx11, chosen
+on sign-off's parasitics of this layout (``flow/chp_plane/htree_trim.tcl``,
+run P16); a layout whose band is routed again needs its own trim.
 
 Link layer
 ----------
@@ -253,7 +265,7 @@ holds no cell, so that the rails' via stacks clear the pins, and the
 strip behind it holds the ports' buffers.
 
 Port budgets count from the mean arrival of ``core_clk`` at the plane's
-registers (447.7 ps after the pin at SS), not from the pin.
+registers (426.3 ps after the pin at SS), not from the pin.
 
 .. list-table::
    :header-rows: 1
@@ -324,10 +336,10 @@ The static drop is held within 3% of the supply, shared as 2.0% (14 mV)
 for the plane's top level, from its M9 pins to the partitions' M5 supply
 pins and the band's rails, and 1.0% (7 mV) for the partition, from its
 M5 pins. The plane's sign-off feeds each net at its M9 pins and draws
-35.1 mW in each partition, the partition's own figure (run 018), which
+35.1 mW in each partition, the partition's own figure (run 019), which
 counts its register files at 1.2 mW per 128x64 and 0.8 mW per 64x64. The
-partition drops 0.61% on VDD and 0.58% on VSS (run 018). The top drops
-1.30% on VDD and 1.74% on VSS (run P15), within its share.
+partition drops 0.61% on VDD and 0.58% on VSS, and the top 1.30% on VDD
+and 1.74% on VSS (run 019), within its share.
 
 Scan
 ----
@@ -336,7 +348,7 @@ Each chain ends on a lockup latch of its own clock that opens on the
 falling edge, so ``scan_out`` changes after the falling edge and its
 budget counts from that edge. The scan flops' QN output inverts each
 segment, and a chain marked as inverting delivers the complement of what
-entered it. Lengths and polarity are those that run C05 traced in the
+entered it. Lengths and polarity are those that runs C05 and C06 traced in the
 final netlists and shifted in simulation (``scripts/scan_shift.py``).
 
 .. list-table::
@@ -408,8 +420,10 @@ Open items
 
 One row of ``signoff/pending`` stands, and it does not bear on the views:
 the line rate, 8.163 cycles per line against 8.0 (runs 011, 013 and 017).
-Every other figure of the plan is met on these layouts (runs 018, P15 and
-C05).
+Every other figure of the plan is met on these layouts (runs 019 and
+C06). The plane's timing views, read back alone, miss hold at FF by up to
+0.6 ps on three link inputs (above); sign-off and the flat session meet
+them.
 
 The views themselves leave these open: the outline polygon needs an
 ``OVERLAP`` layer in the reader's technology, the timing views model an
@@ -417,7 +431,9 @@ ideal clock edge and leave out exceptions with ``-through`` or ``-to``,
 and the register files inside the partition have a typical-only model,
 so every timing figure through them is an estimate. The plane's timing
 views come from the plane's sign-off parasitics on the partitions' views;
-the flat session of run C05 finds the partitions' views at most 3.7 ps
-optimistic on hold into the top at FF, and the top keeps 5 ps of margin
-for it. The abstract leaves the notch open on every layer, where a view
+the flat session finds the partitions' views at most 3.7 ps optimistic
+on hold at the top's registers fed from a partition at FF, against the
+5 ps of margin that the top keeps, and up to 12.6 ps optimistic at the
+link outputs, whose flat hold slack is +63.7 ps or more (run P17 and
+``make view-flat`` in run 019). The abstract leaves the notch open on every layer, where a view
 with the notch obstructed would keep the service controller out of it.

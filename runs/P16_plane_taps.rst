@@ -1,5 +1,5 @@
 Run P16: the H-tree's branches trimmed on sign-off's parasitics
-==============================================================
+===============================================================
 
 ``make chp_plane-gds`` on four threads, with the top's tree of run P17, then sign-off's parasitics
 (``signoff run signoff/chp_plane.toml --only parasitics,slack``) and ``make check-clock-tree`` on

@@ -1,5 +1,5 @@
 Run P17: the top's clock tree matched to the partitions' at FF
-=============================================================
+==============================================================
 
 ``make chp_plane-gds`` on four threads from commit 178361e, with the trim of run P16 on top (commit
 3e413e9), then sign-off's parasitics, the flat session, ``make check-hold-buffers``,

@@ -70,4 +70,8 @@ P16   3e413e9      flat SS    +103.5    0         +25.0     n/a       n/a       
 P16   3e413e9      flat FF    +342.0    0         +7.6      n/a       n/a        8,075.6    taps 4.6 ps (11.9 and 9.1 ps untrimmed; three attempts taken back)
 P17   178361e      eco        +116.7    0         +4.8      0         0          8,075.6    plane, top's tree of BUFx12 and up; top's registers 6.4 ps before the partitions' at FF (P17_plane_top_tree.rst)
 P17   3e413e9      hold cells n/a       n/a       n/a       n/a       n/a        8,075.6    top 5,428 (4.91%) from 10,617 (8.98%); partition to top 1,925 from 6,452; views within 3.7 ps at registers
+019   89274a7      signoff    +85.5     0         +8.2      n/a       0          4,136.4 partition from a clean clone in one make signoff, SIGNOFF PASS in sign-off and release run (019_release.rst)
+019   89274a7      signoff    +124.2    0         +3.3      n/a       0          8,075.6    plane whole sign-off SIGNOFF OPEN on goals (line rate) alone, 29 passed; release run FAIL on it alone
+C06   89274a7      flat SS    +103.5    0         +25.0     n/a       n/a        8,075.6    own checks of release 1.1, all pass; flat shift every class, taps 4.1 ps (C06_own_checks.rst)
+C06   89274a7      flat FF    +342.0    0         +7.6      n/a       n/a        8,075.6    link input +7.6 ps, partition to top +21.9 ps; shift hold +7.6 ps, scan_in[9] +13.4 ps
 ===== ============ ========== ========= ========= ========= ========= ========== ===================================
