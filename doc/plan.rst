@@ -302,6 +302,18 @@ arrays of the table, the scoreboards, the next-pointer arrays and the
 queues. Each gate's enable includes the reset, so a synchronous reset
 reaches every gated flop, and ``test_mode`` holds the gates open.
 
+Each register file's read and write clocks have a gate of their own in
+the SRAM wrapper, enabled by the port's read or write enable. The macro
+acts on an edge only with that enable high, so the gated clock changes no
+read or write, and since the macro holds no reset state these enables do
+not include the reset. ``test_mode`` holds these gates open as well. The
+enables must meet the gate's setup at its clock pin, which the clock tree
+reaches ahead of the macro. The tree builder balances each macro clock
+pin behind its gate, and the clock-tree stage stops if a read or write
+clock pin lies more than the 30 ps skew limit from the registers' mean
+at SS, so the read and write clocks of one macro are at most 60 ps apart.
+The macro has no timing arc between its two clocks.
+
 Test
 ----
 
@@ -665,6 +677,12 @@ band's rails. Macro power is taken as 1.2 mW per 128x64 and 0.8 mW per
 64x64:
 
    8 x (4 x 1.2 + 0.8) = 8 x 5.6 = 44.8 mW
+
+The register files' Liberty adds 1.345 pJ to every edge of each clock
+pin. With both pins on the free-running clock that is 4.58 mW per macro
+at 850 MHz, 22.9 mW per partition on top of its 5.6 mW, and it was
+counted in the drop of every release. Gated, the pins toggle only in the
+cycles that read or write.
 
 Each partition has M1 and M2 rails and M5 straps that cross the macros'
 M4 supply stripes. The top has M9 straps over the whole L except the

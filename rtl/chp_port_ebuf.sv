@@ -324,6 +324,7 @@ module chp_port_ebuf
 
   chp_sram_128x64 u_critical (
     .clk       (clk),
+    .test_en   (test_mode),
     .write_en  (write_valid & ~write_beat[2]),
     .write_addr({beat_slot, write_beat[1:0]}),
     .write_data(data_in),
@@ -334,6 +335,7 @@ module chp_port_ebuf
 
   chp_sram_128x64 u_second (
     .clk       (clk),
+    .test_en   (test_mode),
     .write_en  (write_valid & write_beat[2]),
     .write_addr({beat_slot, write_beat[1:0]}),
     .write_data(data_in),

@@ -282,6 +282,7 @@ module chp_port_ibuf
 
   chp_sram_128x64 u_critical (
     .clk       (clk),
+    .test_en   (test_mode),
     .write_en  (beat_valid & ~write_beat[2]),
     .write_addr({beat_slot, write_beat[1:0]}),
     .write_data(beat_data),
@@ -292,6 +293,7 @@ module chp_port_ibuf
 
   chp_sram_128x64 u_second (
     .clk       (clk),
+    .test_en   (test_mode),
     .write_en  (beat_valid & write_beat[2]),
     .write_addr({beat_slot, write_beat[1:0]}),
     .write_data(beat_data),

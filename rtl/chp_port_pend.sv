@@ -203,6 +203,7 @@ module chp_port_pend
 
   chp_sram_64x64 u_store (
     .clk       (clk),
+    .test_en   (test_mode),
     .write_en  (store_valid),
     .write_addr(store_slot),
     .write_data({{(64 - OPC_W - TAG_W - ADDR_W){1'b0}}, store_opcode, store_tag, store_addr}),
