@@ -229,3 +229,13 @@ check-stitch-spef-cases:
 	@sed -n '/^\*D_NET/,$$p' $(CHECKS_DIR)/cases/stitch_good.spef | cmp -s - tests/cases/stitch_spef/good/expected.spef \
 	  || { echo "good case: the joined net differs from tests/cases/stitch_spef/good/expected.spef"; exit 1; }
 	@echo "good case: the joined net is as expected"
+
+# where the power goes, from each level's sign-off power check and final netlist
+.PHONY: power-report
+power-report:
+	@mkdir -p $(BUILD)/reports
+	@for level in chp_port chp_plane; do \
+	  python3 scripts/power_report.py --signoff $(BUILD)/signoff/$$level --netlist $(BUILD)/$$level/final/$$level.v \
+	    --platform $(PLATFORM_DIR) --out $(BUILD)/reports/power.$$level.rst || exit 1; \
+	  echo "power report: $(BUILD)/reports/power.$$level.rst"; \
+	done
