@@ -74,4 +74,6 @@ P17   3e413e9      hold cells n/a       n/a       n/a       n/a       n/a       
 019   89274a7      signoff    +124.2    0         +3.3      n/a       0          8,075.6    plane whole sign-off SIGNOFF OPEN on goals (line rate) alone, 29 passed; release run FAIL on it alone
 C06   89274a7      flat SS    +103.5    0         +25.0     n/a       n/a        8,075.6    own checks of release 1.1, all pass; flat shift every class, taps 4.1 ps (C06_own_checks.rst)
 C06   89274a7      flat FF    +342.0    0         +7.6      n/a       n/a        8,075.6    link input +7.6 ps, partition to top +21.9 ps; shift hold +7.6 ps, scan_in[9] +13.4 ps
+P18   89274a7      power      n/a       n/a       n/a       n/a       n/a        4,136.4 partition 35.05 mW at TT; register-file clock pins 22.87 mW, 16.23 of it idle; tree 2.67 mW (P18_power_baseline.rst)
+P18   89274a7      power      n/a       n/a       n/a       n/a       n/a        8,075.6    plane 295.7 mW, top's cells 14.89; file clocks 61.9%, locked 15.2%, trees 8.2%, ungated idle registers 2.8%
 ===== ============ ========== ========= ========= ========= ========= ========== ===================================
