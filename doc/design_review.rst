@@ -194,3 +194,79 @@ requests collide, found one fault of the plan with every stated rule in.
      - The completion sees the list as the same cycle's append leaves
        it. B is woken and C becomes the whole list, with no link sent.
      - ``conflict``, pipeline model
+
+Register-file clock gates
+-------------------------
+
+The change that gates each register file's read and write clocks was
+reviewed against the plan and the changed RTL alone. The reviewer found
+the function unchanged, since the macro acts on an edge only with the
+port's enable high, and raised the points below. Figures are from the
+partition's sign-off of run P19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - G1
+     - The plan's power section budgets 1.2 and 0.8 mW per register
+       file, while the change cites 4.6 mW per macro for its clock pins.
+     - should fix
+     - The power section now gives the Liberty's clock-pin energy apart
+       from the locked figure. Sign-off's drop has always counted both.
+     - P18, P19 (``power``, ``ir``)
+   * - G2
+     - The read and write enables must now meet the gate's setup, at a
+       clock that arrives ahead of the macro's pin.
+     - should fix
+     - The clocks section states it. Sign-off times every gate's enable
+       as an endpoint. Worst setup in the partition is +83.6 ps at SS.
+     - P19 (``slack``)
+   * - G3
+     - The macro's clock now arrives behind a gate, which can cost hold
+       at the macro's inputs and setup on its read data.
+     - should fix
+     - The tree builder balances the pins behind their gates. They lie
+       between -2.3 and +12.8 ps of the registers' mean at SS. Worst
+       hold is +6.2 ps at FF, with 2,598 hold cells (2,567 at 1.1).
+     - P19 (``slack``, clock-tree log)
+   * - G4
+     - A macro's read and write clocks were one net and are now two, so
+       they can be skewed.
+     - note
+     - The macro has no arc between its clocks, and the testbench's
+       same-address reads see X. The widest pair is 13.1 ps apart at SS
+       (``u_ibuf.u_second``).
+     - P19 (clock-tree log), ``gatesim``
+   * - G5
+     - The plan says every gate's enable includes the reset.
+     - should fix
+     - The clocks section now says that these enables have no reset,
+       since the macro holds no reset state, and that ``test_mode`` holds
+       them open.
+     - none needed
+   * - G6
+     - Figures of the clock tree, the timing views and the plan taken
+       before the change must be measured again.
+     - should fix
+     - The partition's views, the plane and every own check were run
+       again on the gated netlist.
+     - P19, P20, 020
+   * - G7
+     - An ICGx1 now drives a macro clock pin.
+     - note
+     - Sign-off's clock slew and pulse-width checks pass at every
+       corner. Worst clock slew is 32.3 ps at TT against 60 ps.
+     - P19 (``clocks``, ``electrical``)
+   * - G8
+     - The gates' enables cannot be tested while ``test_mode`` holds them
+       open.
+     - note
+     - This is so for every clock gate of the design, and no fault run
+       is listed.
+     - none
