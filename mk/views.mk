@@ -31,18 +31,19 @@ $(VIEWS)/chp_port/chp_port.v: $(view_port)/final/chp_port.v
 $(VIEWS)/chp_port/chp_port_%.lib: $(view_port)/views/chp_port_%.lib
 	$(copy_view)
 
-# each mode's constraints, read on the final layout
+# each mode's constraints, read on the final layout at the slow and fast corners together, so that
+# the port budgets count from a register near the mean at both
 $(VIEWS)/chp_port/chp_port.func.sdc $(VIEWS)/chp_port/chp_port.shift.sdc &: $(call view_layout,$(view_port)) \
   flow/chp_port/modes.tcl flow/lib/modes.tcl $(chp_port_MODE_SDCS)
 	@mkdir -p $(VIEWS)/logs $(VIEWS)/work/chp_port
 	@echo "chp_port modes: $(VIEWS)/logs/chp_port.modes.log"
-	@DESIGN=chp_port BUILD_DIR=$(VIEWS)/work/chp_port FLOW_SDC=$(chp_port_SDC) FLOW_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" \
+	@DESIGN=chp_port BUILD_DIR=$(VIEWS)/work/chp_port FLOW_SDC=$(chp_port_SDC) $(corner_env) \
 	  VIEW_LAYOUT=$< VIEW_DIR=$(VIEWS)/chp_port VIEW_MODE_SDCS="$(chp_port_MODE_SDCS)" THREADS=4 \
 	  $(PNR_RUN) flow/chp_port/modes.tcl > $(VIEWS)/logs/chp_port.modes.log 2>&1 \
 	  || { tail -40 $(VIEWS)/logs/chp_port.modes.log; exit 1; }
 
 # plane: one session a corner, each after the last, since each loads the whole plane. The slow session
-# writes the abstract and the modes' constraints as well.
+# writes the abstract as well, and a last session with both corners the modes' constraints.
 VIEW_PLANE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(view_port)/views/chp_port.lef
 view_plane_cells = $(CELL_LIBS) $(subst _RVT_,_LVT_,$(CELL_LIBS))
@@ -62,9 +63,8 @@ define view_plane_session
 	  > $(VIEWS)/logs/chp_plane.$(1).log 2>&1 || { tail -40 $(VIEWS)/logs/chp_plane.$(1).log; exit 1; }
 endef
 
-$(VIEWS)/chp_plane/chp_plane_slow.lib $(VIEWS)/work/chp_plane/chp_plane.covered.lef $(VIEWS)/work/chp_plane/chp_plane.supply.txt \
-  $(VIEWS)/chp_plane/chp_plane.func.sdc $(VIEWS)/chp_plane/chp_plane.shift.sdc &: $(view_plane_inputs) \
-  $(chp_plane_MODE_SDCS) $(view_port)/views/chp_port_slow.lib | $(VIEWS)/chp_port/chp_port.func.sdc
+$(VIEWS)/chp_plane/chp_plane_slow.lib $(VIEWS)/work/chp_plane/chp_plane.covered.lef $(VIEWS)/work/chp_plane/chp_plane.supply.txt &: \
+  $(view_plane_inputs) $(view_port)/views/chp_port_slow.lib | $(VIEWS)/chp_port/chp_port.func.sdc
 	$(call view_plane_session,slow)
 $(VIEWS)/chp_plane/chp_plane_typical.lib: $(view_plane_inputs) $(view_port)/views/chp_port_typical.lib \
   | $(VIEWS)/chp_plane/chp_plane_slow.lib
@@ -72,6 +72,17 @@ $(VIEWS)/chp_plane/chp_plane_typical.lib: $(view_plane_inputs) $(view_port)/view
 $(VIEWS)/chp_plane/chp_plane_fast.lib: $(view_plane_inputs) $(view_port)/views/chp_port_fast.lib \
   | $(VIEWS)/chp_plane/chp_plane_typical.lib
 	$(call view_plane_session,fast)
+$(VIEWS)/chp_plane/chp_plane.func.sdc $(VIEWS)/chp_plane/chp_plane.shift.sdc &: $(call view_layout,$(view_plane)) \
+  $(view_port)/views/chp_port.lef $(view_port)/views/chp_port_slow.lib $(view_port)/views/chp_port_fast.lib \
+  flow/chp_plane/modes.tcl flow/chp_plane/setup.tcl flow/chp_plane/lib_plane.tcl flow/lib/modes.tcl \
+  $(chp_plane_MODE_SDCS) | $(VIEWS)/chp_plane/chp_plane_fast.lib
+	@mkdir -p $(VIEWS)/logs $(VIEWS)/work/chp_plane
+	@echo "chp_plane modes: $(VIEWS)/logs/chp_plane.modes.log"
+	@DESIGN=chp_plane BUILD_DIR=$(VIEWS)/work/chp_plane FLOW_SDC=$(chp_plane_SDC) FLOW_LEFS="$(VIEW_PLANE_LEFS)" \
+	  FLOW_CORNERS="slow fast" FLOW_LIBS_slow="$(VIEW_PLANE_LIBS_slow)" FLOW_LIBS_fast="$(VIEW_PLANE_LIBS_fast)" \
+	  VIEW_LAYOUT=$(call view_layout,$(view_plane)) VIEW_DIR=$(VIEWS)/chp_plane VIEW_MODE_SDCS="$(chp_plane_MODE_SDCS)" \
+	  THREADS=4 $(PNR_RUN) flow/chp_plane/modes.tcl > $(VIEWS)/logs/chp_plane.modes.log 2>&1 \
+	  || { tail -40 $(VIEWS)/logs/chp_plane.modes.log; exit 1; }
 
 # the abstract as an L: the notch left to the service controller, a way cut to each signal pin, the
 # M8 straps added to the supply pins. Pad holds nothing of the plane but the notch's blockage, and is

@@ -460,6 +460,9 @@ def check_sdc(level, views, netlist):
         for word in ("source ", "::env", "at_mean_arrival", "SCAN_FREE"):
             if word in text:
                 judge.fail(f"{mode} constraints still hold '{word.strip()}'")
+        named_library = re.search(r"^set_driving_cell .*-library (\S+)", text, re.M)
+        if named_library:
+            judge.fail(f"{mode} drivers name the library {named_library.group(1)}, which a reader at another corner lacks")
         clocks = dict((port, float(period)) for period, port in
                       re.findall(r"create_clock -name \S+ -period (\S+) .*\[get_ports \{(\S+)\}\]", text))
         for clock in CLOCKS[level]:

@@ -27,8 +27,7 @@ file rename -force $views/${design}_$corner.lib.part $views/${design}_$corner.li
 report_clock_latency > $build/reports/views.$corner.latency.rpt
 report_hold $build/reports/views.$corner
 
-# once, with the slow view: the abstract, the notch and straps that complete it, and each mode's
-# constraints
+# once, with the slow view: the abstract, and the notch and straps that complete it
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.covered.lef.part
   file rename -force $build/$design.covered.lef.part $build/$design.covered.lef
@@ -54,6 +53,4 @@ if {$corner eq "slow"} {
     }
   }
   close $channel
-
-  write_mode_constraints $::env(VIEW_MODE_SDCS) $views $build/reports/modes.rpt
 }
