@@ -78,11 +78,13 @@ from it. The views took 99 s to make and check, and the read-back took
    * - ``<level>.func.sdc``, ``<level>.shift.sdc``
      - ``func``, ``shift``
      - the mode's constraints as the timer holds them once read on the
-       final layout at SS, written with ``write_sdc``
+       final layout at SS and FF in one session, written with
+       ``write_sdc``
 
 The constraints files need none of the project's procedures. Their port
-budgets count from a named register clock pin near the mean arrival
-(``-reference_pin``), so they are read with the level's netlist. Times are
+budgets count from a named register clock pin near the mean arrival at
+both SS and FF (``-reference_pin``), so they are read with the level's
+netlist. Times are
 in ps and loads in fF, the units of the cell libraries, and each file
 keeps its mode's case analysis, drivers and loads.
 
@@ -126,17 +128,21 @@ Read back from the views alone (``make views-timing``, run 019):
 
 Sign-off gave +85.5 ps setup and +8.2 ps hold for the partition, and
 +124.2 ps setup at SS and +3.3 ps hold at FF for the plane (run 019).
-The plane's read-back misses hold at FF by 0.6 ps on one link input
+The plane's read-back missed hold at FF by 0.6 ps on one link input
 (``lnk7_rx_dat_data[6]`` at ``u_port7``, and two more at -0.1 and 0.0
 ps), which sign-off times at +3.3 ps and the flat session at +7.6 ps.
-The open timer reads the link inputs' budget at the partition pin with
-the partition's fast view, 3.9 ps tighter than sign-off. The top's
-repair kept 5 ps on its own extraction for these inputs, and lowered
-their minimum input delay by the top's offset after the partitions'
-registers until release 1.0 (run P14); with the top's registers now
-before the partitions' at FF (run P17) no such margin is added. An
-integrator who times the plane from its views alone will see these
-three endpoints at or just below zero.
+Both timers traced the same path, with the same driver, parasitics,
+clock and hold time at the partition's pin. They differed only in the
+register that the budget counts from. Run 019's constraints were
+written with the slow corner alone, so their reference was the register
+nearest the mean at SS, which stands 4.9 ps before the mean at FF. Its
+early edge at FF came 3.9 ps before that of the register that sign-off
+chooses at FF. The constraints are now written with both corners
+loaded, as the ECO reads them, so that the read-back counts from the
+register that the ECO's hold repair counted from. Sign-off chooses its
+register at each corner alone, and at FF its early edge comes about
+2 ps before the ECO's, so sign-off reads the link inputs' hold about
+2 ps below the ECO's margin.
 
 Outline and notch
 -----------------
