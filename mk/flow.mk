@@ -68,7 +68,7 @@ FORCE:
 
 # keys
 $(BUILD)/%/synth.key: FORCE
-	$(call write_key,$($*_SOURCES) $($*_SDC) tools/synth.tcl,$* $(CELL_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE))
+	$(call write_key,$($*_SOURCES) $($*_SDC) tools/synth.tcl $($*_KEY_VIEWS),$* $(CELL_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE))
 $(BUILD)/%/floorplan.key: $(BUILD)/%/synth.key FORCE
 	$(call write_key,$< $(flow_lib) flow/$*/setup.tcl flow/$*/floorplan.tcl,$(FLOW_LEFS) $(THREADS))
 $(BUILD)/%/pdn.key: $(BUILD)/%/floorplan.key FORCE

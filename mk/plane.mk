@@ -38,6 +38,10 @@ $(PLANE_PORT_ABSTRACT): FORCE
 	@cp $(PLANE_PORT_LEF) $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "abstract $@ changed"; fi
 $(BUILD)/chp_plane/floorplan.key: $(PLANE_PORT_ABSTRACT)
+
+# the partition's timing views time every stage from synthesis on, so their content is part of
+# the keys from there
+chp_plane_KEY_VIEWS = $(PLANE_PORT_LIB) $(PLANE_PORT_VIEWS)/chp_port_fast.lib $(PLANE_PORT_TYPICAL_LIB)
 $(BUILD)/chp_plane/%: SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*
 
 # the H-tree's trim from sign-off's parasitics of the final layout: run the plane's sign-off first,
