@@ -76,4 +76,5 @@ C06   89274a7      flat SS    +103.5    0         +25.0     n/a       n/a       
 C06   89274a7      flat FF    +342.0    0         +7.6      n/a       n/a        8,075.6    link input +7.6 ps, partition to top +21.9 ps; shift hold +7.6 ps, scan_in[9] +13.4 ps
 P18   89274a7      power      n/a       n/a       n/a       n/a       n/a        4,136.4 partition 35.05 mW at TT; register-file clock pins 22.87 mW, 16.23 of it idle; tree 2.67 mW (P18_power_baseline.rst)
 P18   89274a7      power      n/a       n/a       n/a       n/a       n/a        8,075.6    plane 295.7 mW, top's cells 14.89; file clocks 61.9%, locked 15.2%, trees 8.2%, ungated idle registers 2.8%
+P19   4374315      signoff    +83.6     0         +6.2      n/a       0          4,114.6 partition register files' clocks gated: 18.47 from 35.05 mW at TT (P19_regfile_clock_gates.rst)
 ===== ============ ========== ========= ========= ========= ========= ========== ===================================

@@ -436,16 +436,19 @@ def clocks(level, registers):
                 raise PowerError(f"{name}: no enable known for the clock pin {pin}")
             edges = level.rate(f"{name}.{pin}")[0]
             enabled = level.rate(f"{name}.{ENABLES[pin]}")[1]
+            clocked = edges / level.rate(level.clock_root(inputs[pin])[0])[0]
             pin_mw += energy * edges * 1e-9
-            idle_mw += energy * edges * 1e-9 * (1 - enabled)
-            figures += [f"{edges / level.rate(level.clock_root(inputs[pin])[0])[0]:.2f}", f"{100 * enabled:.1f}"]
+            # cycles in which the pin has its edges with the enable low
+            if clocked > 0:
+                idle_mw += energy * edges * 1e-9 * max(0.0, clocked - enabled) / clocked
+            figures += [f"{clocked:.2f}", f"{100 * enabled:.1f}"]
         rows.append([name, *figures, mw(pin_mw), mw(idle_mw), mw(level.mw(name))])
     if rows:
         text += "\n" + table(
             "Register files' clocks", ["Register file", "rclk / clock", "ren_in %", "wclk / clock",
                                        "wen_in %", "Clock pins mW", "Idle mW", "Liberty mW"], rows,
-            "The clock pins are ungated. Idle mW is their power in cycles whose read enable (rclk) or write "
-            "enable (wclk) is low.")
+            "Pin / clock is the share of the clock's edges that reach the pin. Idle mW is the pins' power in "
+            "the cycles in which they have their edges with the read enable (rclk) or write enable (wclk) low.")
 
     trees = defaultdict(Counter)
     for name, kind in level.roles.items():
