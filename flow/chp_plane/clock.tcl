@@ -215,7 +215,22 @@ foreach macro [block_instances u_port*] {
   lappend partition_pins $pin
   $pin disconnect
 }
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_limit
+# the levels that the tree builder gives the band vary with the placement: one setting put the top's
+# registers 120 to 141 ps behind its tap at FF on layouts of the same RTL (runs P17 and P21), and each
+# ps that they stand after the partitions' there costs about 200 hold cells on the paths into the top.
+# The tree is built under each setting and the one whose registers come earliest at FF is kept.
+set tree_best {}
+foreach settings $clock_tree_settings {
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_limit {*}$settings
+  estimate_parasitics -placement
+  set mean [top_mean fast]
+  puts [format "clock: top registers at %.1f ps at the fast corner with {%s}" $mean $settings]
+  if {![llength $tree_best] || $mean < [lindex $tree_best 0]} { set tree_best [list $mean $settings] }
+}
+if {[lindex $tree_best 1] ne $settings} {
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_limit {*}[lindex $tree_best 1]
+}
+puts "clock: top tree kept with {[lindex $tree_best 1]}"
 set top_roots [lmap iterm [$clock_net getITerms] { $iterm getInst }]
 foreach pin $partition_pins {
   $pin connect $clock_net

@@ -33,16 +33,24 @@ foreach name $htree_trim {
 # Flat timing counts the link inputs' budget from the mean arrival over every register, which the
 # partitions' registers dominate, where the top's own timing on the partitions' views sees the top's
 # registers alone. Where the top's registers stand after the partitions' at FF, the link inputs
-# reach the partitions' registers earlier flat than here by as much (run P14: -8.6 ps flat against
-# +6.0 ps here, the means 17.2 ps apart), and their minimum input delay is lowered by that offset for
-# the repair; sign-off keeps the budget as written. Since run P17 the top's registers stand before
-# the partitions' at FF, and nothing is lowered.
-set link_offset [expr {[top_mean fast] - [partition_mean fast]}]
-puts [format "eco: top registers %+.1f ps from the partitions' at FF" $link_offset]
-if {$link_offset > 0} {
-  set link_inputs [get_ports {lnk*_rx_*_valid lnk*_rx_*_data* lnk*_rx_dat_ctl* lnk*_tx_*_credit}]
-  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$link_offset}] $link_inputs
-}
+# reach the partitions' registers earlier flat than here (run P14: -8.6 ps flat against +6.0 ps here,
+# the means 17.2 ps apart), and their minimum input delay is lowered by that offset for the repair.
+# Sign-off times hold at FF in a session of that corner alone, whose constraints count the link
+# ports' budgets from the register nearest the mean at FF. This session's constraints take the one
+# nearest the means of both corners, which stood 2.3 ps later at FF (run P20), so the minimum budgets
+# are given again from sign-off's register, and the tighter of the two is repaired. Picked on this
+# extraction, that register still stood 1.7 ps after the one that sign-off picks on its own (run P21),
+# and the link inputs' budget allows for that.
+set link_offset [expr {max(0.0, [top_mean fast] - [partition_mean fast]) + $eco_link_allowance}]
+puts [format "eco: top registers %+.1f ps from the partitions' at FF" [expr {[top_mean fast] - [partition_mean fast]}]]
+set fast_sinks [dict get [::clock_arrival::sinks core_clk] fast]
+set fast_mean [::clock_arrival::mean $fast_sinks]
+set fast_reference [lindex [lsort -real -index 1 [lmap {pin time} $fast_sinks { list $pin [expr {abs($time - $fast_mean)}] }]] 0 0]
+puts "eco: link budgets at FF count from [get_full_name $fast_reference]"
+set link_inputs [get_ports {lnk*_rx_*_valid lnk*_rx_*_data* lnk*_rx_dat_ctl* lnk*_tx_*_credit}]
+set link_outputs [get_ports {lnk*_rx_*_credit lnk*_tx_*_valid lnk*_tx_*_data* lnk*_tx_dat_ctl* lnk*_ready}]
+set_input_delay -add_delay -clock core_clk -reference_pin $fast_reference -min [expr {-$link_offset}] $link_inputs
+set_output_delay -add_delay -clock core_clk -reference_pin $fast_reference -min 0.0 $link_outputs
 
 # Hold cells are weak, and one that legalizing had moved 50 um from the cell it drives reached 375 ps of
 # slew at SS against the library's 320 (run P15). After each routed round such a cell takes the buffer

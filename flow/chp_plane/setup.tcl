@@ -86,6 +86,9 @@ set clock_wire_layer M6
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_skew_limit 45.0
+# the top's tree is built under each of these, a slew aim of 50 ps (60 at TT is the limit) and a
+# cluster span of 120 um, and the earliest at FF is kept
+set clock_tree_settings {{} {-max_slew 50} {-sink_clustering_max_diameter 120} {-max_slew 50 -sink_clustering_max_diameter 120} {-max_slew 45 -sink_clustering_max_diameter 120} {-max_slew 55 -sink_clustering_max_diameter 120} {-max_slew 50 -sink_clustering_max_diameter 80} {-max_slew 50 -sink_clustering_max_diameter 160}}
 # the top's registers wait behind its tap for the partition's own insertion, in steps of one buffer,
 # which adds about 40 ps behind the tap
 set clock_padding_buffer BUFx4_ASAP7_75t_R
@@ -101,6 +104,8 @@ set route_bottom_layer M2
 set route_top_layer M7
 # hold kept in hand by the routed rounds of repair, and the most rounds
 set eco_hold_margin 5.0
+# more on the link inputs, for the reference register that sign-off picks on its own extraction
+set eco_link_allowance 3.0
 set eco_rounds 3
 # the LVT cells' implant wants fillers of their own flavour beside them
 set fill_cells {}

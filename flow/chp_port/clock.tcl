@@ -7,6 +7,16 @@ estimate_parasitics -placement
 # one tree from core_clk for flops, clock gates and register files
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_limit
 
+# the top's registers stood up to 15 ps after these at FF (run P21), where each ps costs the paths from
+# the partitions into the top about 200 hold cells. One buffer ahead of the root puts this tree 9.8 ps
+# later at FF and 21.6 ps at SS. It stands beside the root, so that the port's wire keeps its driver.
+set clock_port_net [[[ord::get_db_block] findBTerm core_clk] getNet]
+set root [[lindex [$clock_port_net getITerms] 0] getInst]
+lassign [$root getLocation] root_x root_y
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+insert_buffer -net [$clock_port_net getName] -buffer_cell $clock_delay_buffer -buffer_name clkdelay \
+  -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_constraints

@@ -86,6 +86,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_buffers {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_skew_limit 30.0
 set clock_macro_pins {rclk wclk}
+set clock_delay_buffer BUFx6f_ASAP7_75t_R
 
 # hold repair aims 10 ps past zero at both corners, since the top's flat timing reads hold inside a
 # partition a few ps worse than the partition alone. Most of the ends near zero are scan shifts at the
