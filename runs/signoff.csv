@@ -25,15 +25,15 @@ chp_port,bench_request_cycles,1
 chp_port,bench_response_latency_cycles,6
 chp_port,bench_slow_request_cycles,1.237
 chp_port,bench_snoop_latency_cycles,8
-chp_port,cell_area_um2,4136.4
+chp_port,cell_area_um2,4114.42
 chp_port,core_area_um2,9765.39
 chp_port,die_area_um2,9765.39
 chp_port,excepted_endpoints,0
 chp_port,exceptions,4
-chp_port,hold_slack_ns,0.008248
+chp_port,hold_slack_ns,0.007254
 chp_port,period_ns,1.176
-chp_port,power_mw,35.0507
-chp_port,setup_slack_ns,0.085536
-chp_port,synth_cells,17891
-chp_port,timed_endpoints,28638
-chp_port,wire_length_um,145852
+chp_port,power_mw,18.476
+chp_port,setup_slack_ns,0.086302
+chp_port,synth_cells,17592
+chp_port,timed_endpoints,28658
+chp_port,wire_length_um,147485
