@@ -165,8 +165,11 @@ The same session walks the clock network from the ``core_clk`` port
 through buffers, inverters and clock gates. A partition's tap is the
 input of the first cell behind its ``core_clk`` pin. The top's tap is
 found where a branch feeds the top's registers and no partition, and is
-followed through single repeaters to the first cell that fans out, the
-root of the top's own tree. A top register on a net that the partitions
+followed through the H-tree's single stages (``clk_htree_*`` and
+``clk_top_tap``) to the first cell behind them: the root of the top's own
+tree, or a delay buffer that the clock stage put ahead of it, which
+belongs to the top's tree as a partition's clock root belongs to the
+partition. A top register on a net that the partitions
 share, or top registers under more than one branch, leave the top with
 no tap, and the check fails. Tap arrivals are those of the rising edge
 at the root, midway between early and late, so an inverting stage ahead

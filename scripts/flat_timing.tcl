@@ -269,10 +269,15 @@ proc edge_arrival {pin} {
 }
 
 # a branch runs on through single repeaters; its tap is the input of the first cell that fans out,
-# which is the root of that level's own tree
+# which is the root of that level's own tree, or of the first cell behind the H-tree's own
+# (clk_htree_*, clk_top_tap), since delay buffers there belong to the top's tree
 proc branch_end {pin} {
   global tree
   while 1 {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {![string match clk_htree_* $cell] && $cell ne "clk_top_tap"} {
+      return $pin
+    }
     set children [dict get $tree [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]]
     if {[llength $children] != 1 || [lindex $children 0 0] ne "net"} {
       return $pin

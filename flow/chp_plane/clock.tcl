@@ -389,15 +389,25 @@ estimate_parasitics -placement
 # the top's registers wait behind its tap, one delay buffer at a time, until their mean meets the
 # partitions' registers at the fast corner, where hold binds. The top's LVT tree scales less than the
 # partitions' RVT trees between the corners, so met at the slow corner it stood 13 to 17 ps after them
-# at the fast one, on every path from a partition into the top.
+# at the fast one, on every path from a partition into the top. Flat skew at the slow corner spans
+# both levels' registers, and the routed plane puts the top's another 18 ps ahead of the partitions'
+# there than this estimate does (run P21), so a smaller buffer is added while the top's registers
+# stand more than clock_slow_lead before the partitions' at the slow corner.
 set padding 0
 set tail $top_tap
 while 1 {
   set gap [expr {[partition_mean fast] - [top_mean fast]}]
-  puts [format "clock: top registers %+.1f ps from the partitions' at the fast corner behind %d delay buffers" [expr {-$gap}] $padding]
-  if {$gap < $clock_padding_step / 2} break
+  set lead [expr {[partition_mean slow] - [top_mean slow]}]
+  puts [format "clock: top registers %+.1f ps from the partitions' at the fast corner and %+.1f ps at the slow one behind %d delay buffers" [expr {-$gap}] [expr {-$lead}] $padding]
+  if {$gap >= $clock_padding_step / 2} {
+    set master $clock_padding_buffer
+  } elseif {$lead > $clock_slow_lead} {
+    set master $clock_fine_padding_buffer
+  } else {
+    break
+  }
   incr padding
-  set delay [htree_cell clk_top_delay_$padding $clock_padding_buffer [list [expr {$centre_x + 2.0 + 1.5 * $padding}] [lindex [dict get $taps top] 1]]]
+  set delay [htree_cell clk_top_delay_$padding $master [list [expr {$centre_x + 2.0 + 1.5 * $padding}] [lindex [dict get $taps top] 1]]]
   set inner [odb::dbNet_create $block clk_top_delayed_$padding]
   $inner setSigType CLOCK
   [$tail findITerm Y] disconnect

@@ -93,6 +93,9 @@ set clock_tree_settings {{} {-max_slew 50} {-sink_clustering_max_diameter 120} {
 # which adds about 40 ps behind the tap
 set clock_padding_buffer BUFx4_ASAP7_75t_R
 set clock_padding_step 40.0
+# about 20 ps at SS and 11 ps at FF; the lead at SS keeps the flat skew under 100 ps
+set clock_fine_padding_buffer BUFx6f_ASAP7_75t_R
+set clock_slow_lead 35.0
 # the H-tree's hops keep 40 rows (10.8 um) off the band's edges. At 12 rows the south branches ran
 # along the partitions' crossbar edge, where global routing sent them up to twice their length
 # round the buses, and their taps read 40 to 60 ps late there.

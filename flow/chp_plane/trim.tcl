@@ -23,14 +23,15 @@ foreach branch [concat [lmap macro [block_instances u_port*] { $macro getName }]
   }
 }
 
-# a partition's tap is its clock pin, the top's the input of its tree's root, as flat timing reads
-# them. A trial is judged by the worse corner's spread, and where that stays, by the taps' squared
+# a partition's tap is its clock pin, the top's the input of the first cell behind the H-tree's last
+# stage (its tree's root, or a delay buffer ahead of it), as flat timing reads them. A trial is judged by the worse corner's spread, and where that stays, by the taps' squared
 # distances from their mean at both corners, since one stage alone seldom moves both ends of a spread.
+set top_tap_pin [get_full_name [lindex [get_pins -of_objects [get_nets -of_objects [get_pins clk_top_tap/Y]] -filter "direction == input"] 0]]
 proc trim_figures {} {
   set spread 0.0
   set scatter 0.0
   foreach corner [flow_corners] {
-    set times [list [mid_arrival clkbuf_0_core_clk/A $corner]]
+    set times [list [mid_arrival $::top_tap_pin $corner]]
     foreach macro [block_instances u_port*] {
       lappend times [mid_arrival [$macro getName]/core_clk $corner]
     }
