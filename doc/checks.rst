@@ -179,7 +179,8 @@ Insertion is the latest late arrival at any flop clock pin, counted from
 the clock source, which includes the port's driving cell of the
 constraints. Skew is the spread of the middle arrivals over every flop
 of a clock, flat, without regard to whether two flops share a path.
-Register files are left out of both. The limits are those of the
+The register files' clock pins count among the flops, since their
+Liberty does not mark them as macros. The limits are those of the
 specification: tap spread 20 ps, insertion 600 ps and skew 100 ps, at
 SS and at FF. The bad case moves the top's tap 31 ps later.
 

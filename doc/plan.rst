@@ -563,16 +563,23 @@ the final layout and writes ``flow/chp_plane/htree_trim.tcl`` (run P16).
 The list holds for the layout it was chosen on, and is chosen again
 whenever the band is rerouted.
 
-Each partition builds its own tree from its pin, a BUFx16f root over
-BUFx6f to BUFx16f levels. The top's tree starts at its tap and is built
-of LVT buffers, BUFx12 to BUFx24, so that it spans the 514 um band in
-less than the partition's latency. LVT and RVT trees do not scale alike
+Each partition builds its own tree from its pin: one BUFx6f, then a
+BUFx16f root over BUFx6f to BUFx16f levels. The top's tree starts at its
+tap and is built of LVT buffers, BUFx12 to BUFx24, so that it spans the
+514 um band in less than the partition's latency. The tree builder's
+levels for the band vary with the placement, so the clock stage builds
+the top's tree under eight clustering settings and keeps the one whose
+registers come earliest at FF. LVT and RVT trees do not scale alike
 between the corners, and hold binds at FF, so the top's registers are
-matched to the partitions' there: they stand 6.4 ps before them at FF
-and 32.3 ps before at SS (run P17), which the setup margin of the paths
-from the partitions into the top covers. Where the top's registers would
-stand more than 20 ps before the partitions' at FF, delay buffers after
-the top's tap close the gap.
+matched to the partitions' there, a little ahead of them. The BUFx6f in
+the partition puts its registers 9.8 ps later at FF for that. Behind the
+top's tap, delay buffers close a gap of more than 20 ps at FF, and one
+BUFx6f at a time keeps the top's registers within 35 ps of the
+partitions' at SS by the clock stage's estimate, so that the flat skew
+stays under 100 ps. On the plane of release 1.2 the top's registers
+stand 4.6 ps before the partitions' at FF and 31.3 ps before at SS, behind
+one BUFx6f (run P21); the setup margin of the paths from the partitions into the
+top covers the lead at SS.
 
 .. list-table::
    :header-rows: 1
@@ -594,74 +601,73 @@ the top's tap close the gap.
 
 The arrivals at the nine taps, measured on the routed plane with both
 levels' extracted parasitics joined at the partition pins (``make
-check-clock-tree``), at the input of each clock root: a partition's
-``clkbuf_0_core_clk`` behind its clock pin, and the top's
-``clkbuf_0_core_clk``. Run C05 is release 1.0 before the trim, run P16
-the trimmed tree:
+check-clock-tree``): a partition's at the first cell behind its clock
+pin, the top's at the first cell behind the H-tree's last stage. Run P16
+is release 1.1 after the trim, run P21 the plane of release 1.2:
 
 .. list-table:: Tap arrivals from the ``core_clk`` pin
    :header-rows: 1
    :widths: 28 18 18 18 18
 
    * - Tap
-     - C05, SS (ps)
-     - C05, FF (ps)
      - P16, SS (ps)
      - P16, FF (ps)
+     - P21, SS (ps)
+     - P21, FF (ps)
    * - ``u_port0``
-     - 235.8
-     - 193.9
      - 243.9
      - 195.0
+     - 224.8
+     - 178.2
    * - ``u_port1``
-     - 247.4
-     - 202.6
      - 243.3
      - 199.2
+     - 227.6
+     - 181.8
    * - ``u_port2``
-     - 238.1
-     - 194.9
      - 242.5
      - 196.1
+     - 224.9
+     - 179.9
    * - ``u_port3``
-     - 237.4
-     - 194.4
      - 242.2
      - 195.5
+     - 226.7
+     - 182.1
    * - ``u_port4``
-     - 231.7
-     - 190.4
      - 244.5
      - 196.2
+     - 227.0
+     - 179.5
    * - ``u_port5``
-     - 227.9
-     - 186.8
      - 243.9
      - 195.5
+     - 229.0
+     - 176.1
    * - ``u_port6``
-     - 240.4
-     - 197.3
      - 243.0
      - 199.6
+     - 225.9
+     - 181.2
    * - ``u_port7``
-     - 239.8
-     - 197.5
      - 243.4
      - 196.9
+     - 224.6
+     - 179.4
    * - the top's own tree
-     - 239.9
-     - 197.4
      - 240.4
      - 195.2
+     - 221.3
+     - 176.3
    * - spread
-     - 19.5
-     - 15.8
      - 4.1
      - 4.6
+     - 7.7
+     - 6.0
 
-Root to flop, the latest register sits 524.6 ps behind the pin at SS and
-365.0 ps at FF (528.0 and 379.3 ps in run C05), and the registers of
-both levels spread by 57.6 and 22.4 ps.
+Root to flop, the latest register sits 537.2 ps behind the pin at SS and
+363.5 ps at FF (524.6 and 365.0 ps at release 1.1), and the registers of
+both levels spread by 71.3 and 30.7 ps.
 
 Port budgets count from the mean clock arrival at the port registers, so
 the tap spread, not the insertion, decides how far the link registers of

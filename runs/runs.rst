@@ -77,4 +77,7 @@ C06   89274a7      flat FF    +342.0    0         +7.6      n/a       n/a       
 P18   89274a7      power      n/a       n/a       n/a       n/a       n/a        4,136.4 partition 35.05 mW at TT; register-file clock pins 22.87 mW, 16.23 of it idle; tree 2.67 mW (P18_power_baseline.rst)
 P18   89274a7      power      n/a       n/a       n/a       n/a       n/a        8,075.6    plane 295.7 mW, top's cells 14.89; file clocks 61.9%, locked 15.2%, trees 8.2%, ungated idle registers 2.8%
 P19   4374315      signoff    +83.6     0         +6.2      n/a       0          4,114.6 partition register files' clocks gated: 18.47 from 35.05 mW at TT (P19_regfile_clock_gates.rst)
+P20   89274a7      views      +124.2    0         +5.6      n/a       n/a        8,075.6    plane views' constraints from a session of both corners: read-back hold -0.6 to +5.6 ps at FF (P20_views_reference.rst)
+P21   6bb490b+wt   eco        n/a       n/a       +5.0      0         0          8,293.5    plane, earliest of eight top trees, partition BUFx6f, one BUFx6f behind the top's tap; hold cells 7,490 (6.54%) (P21_plane_clock_offset.rst)
+P21   f2d7184      signoff    +124.5    0         +7.1      n/a       n/a        8,293.5    plane parasitics and slack; flat +106.7/+8.8 ps, taps 7.7/6.0 ps, insertion 537.2 ps, skew 71.3 ps
 ===== ============ ========== ========= ========= ========= ========= ========== ===================================
