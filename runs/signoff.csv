@@ -5,20 +5,20 @@ chp_plane,bench_request_cycles,1
 chp_plane,bench_response_latency_cycles,6
 chp_plane,bench_slow_request_cycles,1.237
 chp_plane,bench_snoop_latency_cycles,8
-chp_plane,cell_area_um2,8075.63
+chp_plane,cell_area_um2,8293.53
 chp_plane,core_area_um2,134722
 chp_plane,die_area_um2,135000
 chp_plane,excepted_endpoints,356
 chp_plane,exceptions,24
-chp_plane,hold_slack_ns,0.003273
+chp_plane,hold_slack_ns,0.007088
 chp_plane,max_delays_ns,1.176
 chp_plane,multicycles,3
 chp_plane,period_ns,1.176
-chp_plane,power_mw,295.694
-chp_plane,setup_slack_ns,0.124245
-chp_plane,synth_cells,34266
+chp_plane,power_mw,162.802
+chp_plane,setup_slack_ns,0.124465
+chp_plane,synth_cells,34349
 chp_plane,timed_endpoints,42132
-chp_plane,wire_length_um,773752
+chp_plane,wire_length_um,780787
 chp_port,bench_line_cycles,8.163
 chp_port,bench_peak_occupancy,26
 chp_port,bench_request_cycles,1
