@@ -30,7 +30,7 @@ LABELS = {
     "u_xbar_sched": "crossbar scheduler (u_xbar_sched)", "u_csr": "register port (u_csr, u_ahb_slave)",
     "u_core_rst_sync": "reset synchronizers (u_*_rst_*)", "top": "registers outside the units",
     "scan": "scan and test logic", "tree": "clock tree (clkbuf_*)", "htree": "H-tree (clk_htree_*, clk_top_tap)",
-    "hold": "hold cells (hold*, HB*)", "": "between ports and partition pins", "locked": "locked macro figure",
+    "hold": "hold cells (hold*, HB*)", "": "between ports and partition pins", "locked": "macro_mw figure",
 }
 FUNCTIONS = {"register": "flops and latches", "lockup": "flops and latches", "gate": "clock gates",
              "tree": "clock buffers", "htree": "clock buffers", "hold": "hold cells"}
@@ -335,10 +335,11 @@ def by_class(level):
     liberty, locked, pins_mw = level.liberty, level.locked, level.clock_pins
     rows = [[kind, mw(figures[f"{kind}_power_mw"]), share(figures[f"{kind}_power_mw"], total)]
             for kind in ("internal", "switching", "leakage")]
-    rows += [["locked macro figure", mw(locked), share(locked, total)], ["total", mw(total), "100.0"]]
+    rows += [["macro_mw figure", mw(locked), share(locked, total)], ["total", mw(total), "100.0"]]
     text = table("By kind", ["Kind", "mW", "%"], rows,
-                 "Internal, switching and leakage are the instances' sum. The locked figure is sign-off's macro "
-                 f"power less the macros' own Liberty power ({level.macro_text}).")
+                 "Internal, switching and leakage are the instances' sum. The macro_mw figure is sign-off's macro "
+                 f"power less the macros' own Liberty power ({level.macro_text}), what the configuration's power.macro_mw "
+                 "adds: locked for the register files, the partition's own sign-off for a hardened block.")
 
     mine = Counter()
     for name, kind in level.roles.items():
@@ -349,7 +350,7 @@ def by_class(level):
     rows += [["macro, Liberty clock pins", mw(pins_mw), share(pins_mw, total), mw(pins_mw)],
              ["macro, Liberty other pins", mw(liberty - pins_mw), share(liberty - pins_mw, total),
               mw(liberty - pins_mw)],
-             ["macro, locked figure", mw(locked), share(locked, total), "n/a"],
+             ["macro, macro_mw figure", mw(locked), share(locked, total), "n/a"],
              ["total", mw(total), "100.0", mw(sum(mine.values()))]]
     return text + "\n" + table(
         "By class", ["Class", "Sign-off mW", "%", "Instances mW"], rows,
@@ -393,7 +394,7 @@ def by_unit(level):
         "what it reaches. A cone that reaches only ports or partition pins falls back on its inputs' drivers "
         "(By inputs), and a cell that reaches a unit neither way has its own row (Neither). Shared counts cells "
         "whose choice reached more than one unit. Layout buffers are the part of other cells that the layout "
-        f"flow inserted (see the area by function). The locked macro figure is {level.macro_text}.")
+        f"flow inserted (see the area by function). The macro_mw figure is that of {level.macro_text}.")
 
 
 def clocks(level, registers):
