@@ -236,10 +236,10 @@ eight levels of BUFx4 and BUFx8.
        routed
    * - below the tap
      - 270
-     - the partition's tree, a BUFx16f root over BUFx6f to BUFx16f levels
-       (245 to 257 ps at placement), and the top's LVT tree of BUFx12 to
-       BUFx24, whose registers meet the partitions' mean at FF and stand
-       about 32 ps before it at SS
+     - the partition's tree, a BUFx6f and a BUFx16f root over BUFx6f to
+       BUFx16f levels, and the top's LVT tree of BUFx12 to BUFx24, whose
+       registers meet the partitions' mean at FF a little ahead of it and
+       stand about 30 ps before it at SS
    * - late derate, 5%
      - 25
      - on the 500 ps above
@@ -250,15 +250,17 @@ eight levels of BUFx4 and BUFx8.
      - 600
      -
 
-Run C06 measured 524.6 ps at SS, the latest register in ``u_port5``, and
-365.0 ps at FF, with the taps at 240.4 to 244.5 ps at SS after the trim
-of run P16: 75.4 ps inside the limit. Run C05 had measured 528.0 ps with
-the taps at 227.9 to 247.4 ps. The flat session joins the two levels'
-parasitics at the partition pins, which adds the wire of each
-partition's clock port to its tree (about 8 ps at SS).
+Run C07 measured 537.2 ps at SS, the latest clock pin a register file's
+``rclk`` in ``u_port5``, behind its clock gate, and 363.5 ps at FF, with
+the taps at 221.3 to 229.0 ps at SS after the trim of run P21: 62.8 ps
+inside the limit. Release 1.1 (run C06) had 524.6 ps. The partition's
+tree now starts behind a BUFx6f, which adds 21.6 ps at SS, and the
+register files' clock pins behind their gates. The flat session joins
+the two levels' parasitics at the partition pins, which adds the wire of
+each partition's clock port to its tree (about 8 ps at SS).
 
-The top's own tree starts at its tap. Its registers stand 6.4 ps before
-the partitions' at FF and 32.3 ps before at SS (run P17), so paths from
+The top's own tree starts at its tap. Its registers stand 4.6 ps before
+the partitions' at FF and 31.3 ps before at SS (run P21), so paths from
 the partitions into the top need less hold and give up that much setup
 at SS. Since port budgets count from the mean arrival, the split matters
 for skew and hold, not for the port budgets.
@@ -268,8 +270,8 @@ Each instance at its boundary
 
 The budgets above split each boundary cycle between the levels, and each
 level met its share on its own: the partition in its sign-off with its
-port delays (run 019), the top on the partitions' views (run 019). The
-flat session of run C06 times each path across a boundary whole, from
+port delays (run 020), the top on the partitions' views (run 020). The
+flat session of run C07 times each path across a boundary whole, from
 the launching register in one level to the capturing register in the
 other, with both levels' extracted parasitics joined at the pins, so its
 budget is the whole cycle: no negative slack. The table gives, for each
@@ -279,7 +281,7 @@ which are the binding corners, and the arrival of ``core_clk`` at the
 input of its clock root, after the H-tree's tap and the partition's clock
 pin (``scripts/flat_timing.tcl``, figures ``boundary_*`` and ``tap``).
 
-.. list-table:: Flat boundary slack and tap arrival of each instance (run C06)
+.. list-table:: Flat boundary slack and tap arrival of each instance (run C07)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -291,78 +293,78 @@ pin (``scripts/flat_timing.tcl``, figures ``boundary_*`` and ``tap``).
      - Tap, SS (ps)
      - Tap, FF (ps)
    * - ``u_port0``
-     - +214.0
-     - +132.3
-     - +19.5
-     - +28.8
-     - 243.9
-     - 195.0
+     - +221.8
+     - +141.4
+     - +13.5
+     - +50.5
+     - 224.8
+     - 178.2
    * - ``u_port1``
-     - +132.3
-     - +134.3
-     - +8.1
-     - +21.9
-     - 243.3
-     - 199.2
-   * - ``u_port2``
-     - +134.3
-     - +126.5
-     - +15.3
-     - +22.3
-     - 242.5
-     - 196.1
-   * - ``u_port3``
-     - +126.5
-     - +132.4
-     - +14.8
-     - +23.2
-     - 242.2
-     - 195.5
-   * - ``u_port4``
-     - +132.4
-     - +156.9
-     - +9.7
-     - +53.6
-     - 244.5
-     - 196.2
-   * - ``u_port5``
-     - +206.7
-     - +136.2
-     - +19.5
+     - +141.4
+     - +133.1
+     - +17.6
      - +32.4
-     - 243.9
-     - 195.5
+     - 227.6
+     - 181.8
+   * - ``u_port2``
+     - +133.1
+     - +131.6
+     - +19.1
+     - +27.0
+     - 224.9
+     - 179.9
+   * - ``u_port3``
+     - +131.6
+     - +132.6
+     - +17.7
+     - +27.5
+     - 226.7
+     - 182.1
+   * - ``u_port4``
+     - +132.6
+     - +148.7
+     - +20.5
+     - +63.4
+     - 227.0
+     - 179.5
+   * - ``u_port5``
+     - +224.8
+     - +131.5
+     - +11.5
+     - +39.5
+     - 229.0
+     - 176.1
    * - ``u_port6``
-     - +136.2
-     - +127.9
-     - +7.6
-     - +22.9
-     - 243.0
-     - 199.6
+     - +132.1
+     - +133.5
+     - +19.1
+     - +26.9
+     - 225.9
+     - 181.2
    * - ``u_port7``
-     - +127.9
-     - +209.2
-     - +7.8
-     - +24.0
-     - 243.4
-     - 196.9
+     - +133.5
+     - +210.6
+     - +18.3
+     - +28.9
+     - 224.6
+     - 179.4
    * - top's own tree
      -
      -
      -
      -
-     - 240.4
-     - 195.2
+     - 221.3
+     - 176.3
 
 Every instance meets its budget at its boundary. The lowest hold figures
-are the link inputs into the partitions (7.6 ps into ``u_port6``). The
-top's repair lowers their minimum input delay by the offset of the top's
-registers after the partitions' at FF (run P14); with the top's registers
-now before the partitions' there (run P17) it lowers nothing. The lowest
-setup is 126.5 ps, a scan hop
-from ``u_port2`` into ``u_port3``. The taps spread by 4.1 ps at SS and
-4.6 ps at FF, within the plan's 20 ps; ``u_port4`` is the latest at SS
-and the top's own tree the earliest.
+are the link inputs into the partitions (11.5 ps into ``u_port5``), whose
+minimum budgets the top's repair counts from the register that sign-off
+counts from at FF, with 3 ps more (run P21). The lowest setup is 131.5 ps,
+out of ``u_port5``. The taps spread by 7.7 ps at SS and 6.0 ps at FF,
+within the plan's 20 ps; ``u_port5`` is the latest at SS and the earliest
+at FF, and the top's own tap the earliest at SS. A partition's tap is the
+first cell behind its pin, the BUFx6f ahead of its tree's root, and the
+top's the BUFx6f behind the H-tree's last stage.
 
 Timing exceptions
 -----------------

@@ -94,7 +94,7 @@ model tighter than the layout where such an exception meets a port. The
 ``scan_en`` and ``test_mode`` pins are timed as ordinary inputs in every
 view.
 
-Read back from the views alone (``make views-timing``, run 019):
+Read back from the views alone (``make views-timing``, run 020):
 
 .. list-table::
    :header-rows: 1
@@ -106,43 +106,40 @@ Read back from the views alone (``make views-timing``, run 019):
      - Setup FF (ps)
      - Hold FF (ps)
    * - ``chp_port``, ``func``
-     - +87.7
-     - +31.2
-     - +210.3
-     - +8.2
+     - +84.9
+     - +33.4
+     - +211.1
+     - +7.2
    * - ``chp_port``, ``shift``
-     - +4,616.1
-     - +31.2
-     - +4,795.2
-     - +9.8
+     - +4,626.8
+     - +33.6
+     - +4,793.6
+     - +10.2
    * - ``chp_plane``, ``func``
-     - +124.2
-     - +25.0
-     - +340.8
-     - **-0.6**
+     - +124.5
+     - +26.9
+     - +344.9
+     - +7.1
    * - ``chp_plane``, ``shift``
-     - +861.1
-     - +28.2
-     - +1,014.4
-     - +8.2
+     - +874.6
+     - +32.1
+     - +1,028.4
+     - +11.1
 
-Sign-off gave +85.5 ps setup and +8.2 ps hold for the partition, and
-+124.2 ps setup at SS and +3.3 ps hold at FF for the plane (run 019).
-The plane's read-back missed hold at FF by 0.6 ps on one link input
-(``lnk7_rx_dat_data[6]`` at ``u_port7``, and two more at -0.1 and 0.0
-ps), which sign-off times at +3.3 ps and the flat session at +7.6 ps.
-Both timers traced the same path, with the same driver, parasitics,
-clock and hold time at the partition's pin. They differed only in the
-register that the budget counts from. Run 019's constraints were
-written with the slow corner alone, so their reference was the register
-nearest the mean at SS, which stands 4.9 ps before the mean at FF. Its
-early edge at FF came 3.9 ps before that of the register that sign-off
-chooses at FF. The constraints are now written with both corners
-loaded, as the ECO reads them, so that the read-back counts from the
-register that the ECO's hold repair counted from. Sign-off chooses its
-register at each corner alone, and at FF its early edge comes about
-2 ps before the ECO's, so sign-off reads the link inputs' hold about
-2 ps below the ECO's margin.
+Sign-off gave +86.3 ps setup and +7.3 ps hold for the partition, and
++124.5 ps setup at SS and +7.1 ps hold at FF for the plane (run 020).
+At release 1.1 the plane's read-back missed hold at FF by 0.6 ps on one
+link input (``lnk7_rx_dat_data[6]`` at ``u_port7``), which sign-off
+timed at +3.3 ps. Both timers traced the same path, with the same
+driver, parasitics, clock and hold time at the partition's pin. They
+differed only in the register that the budget counts from: those
+constraints were written with the slow corner alone, so their reference
+was the register nearest the mean at SS, whose early edge at FF came
+3.9 ps before that of the register that sign-off chooses at FF (run
+P20). The constraints are now written with both corners loaded, and the
+plane's ECO repairs the link ports' hold from the register that sign-off
+chooses at FF, with 3 ps more on the link inputs for the register that
+sign-off picks on its own extraction (run P21).
 
 Outline and notch
 -----------------

@@ -91,6 +91,11 @@ at FF. Flat (``make checks``): setup +106.7 ps at SS, hold +26.9 ps at SS and +8
 skew 71.3 ps at SS. The top's registers stand 4.6 ps before the partitions' at FF and 31.3 ps
 before at SS.
 
+Power at the workload moved little with these changes. The partition with its BUFx6f reads 18.476
+mW against 18.468 mW in run P19 (clock 2.488 against 2.485 mW). The top's own cells read 14.96 mW
+against 14.89 mW at release 1.1: clock 2.97 (3.12), sequential 4.91 (4.91) and combinational 7.09
+(6.87) mW, from sign-off's power check with ``--record`` on the final layout. The plane reads 162.8 mW.
+
 Not met
 -------
 
