@@ -24,15 +24,15 @@ the build folder's own layouts, and ``VIEWS_SOURCE`` names another build
 folder. ``make views-timing`` then times each level from its views alone
 in the open timer, as an integrator's timer reads them.
 
-The views listed here were made from the layouts of release 1.1 (run
-019): the partition and the plane that ``make chp_port-gds`` and ``make
-chp_plane-gds`` build at commit 89274a7 (final DEFs sha256
-``7750c990...`` and ``400a43bf...``), and the extraction of their
-sign-off runs in run 019. ``make views`` ran in the release clone after
-``make signoff``; it ran the plane's ECO again, since sign-off had
-extracted, which wrote the same DEF, and merged the plane's GDS again
-from it. The views took 99 s to make and check, and the read-back took
-198 s (``make views-timing``).
+The views listed here were made from the layouts of release 1.2 (run
+020): the partition and the plane that ``make chp_port-gds`` and ``make
+chp_plane-gds`` build at commit b365bbf (final DEFs sha256
+``56f73b4c...`` and ``5500c909...``), and the extraction of their
+sign-off runs in run 020. ``make views`` ran in the release clone after
+``make signoff``; it ran both ECOs again, since sign-off had extracted,
+which wrote the same DEFs, and merged the GDS again from them. The views
+took 99 s to make and check, and the read-back took 195 s (``make
+views-timing``).
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,7 @@ from it. The views took 99 s to make and check, and the read-back took
        eight times (``chp_port-gds``, ``chp_plane-gds``). Sign-off's
        ``drc`` and ``lvs`` judged each GDS and passed: 0 markers judged
        and 0 opens or shorts, the partition (36 of its 100 windows) and
-       the plane (281 of its 1,404 windows) in run 019; the
+       the plane (281 of its 1,404 windows) in run 020; the
        kit has no LVS deck, so ``lvs`` traced the metal to the cells' and
        the register files' pins, and the register files have no layout
    * - ``chp_port.lef``
@@ -72,7 +72,7 @@ from it. The views took 99 s to make and check, and the read-back took
        plane's instantiates ``chp_port`` and does not define it
    * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - SS, TT, FF
-     - sign-off's extraction of the final layout (run 019); ASAP7
+     - sign-off's extraction of the final layout (run 020); ASAP7
        has one set of extraction rules, so the three files hold the same
        values
    * - ``<level>.func.sdc``, ``<level>.shift.sdc``
@@ -249,14 +249,14 @@ be at least as strong as a BUFx8 at the pin, whose capacitance is 2.31 fF
 in the SS view, since the port budgets count from the mean arrival timed
 with that driver; a weaker one was not timed. The timing views model an
 ideal edge: with it the plane's own
-registers see core_clk 419.9 ps after the pin at SS, 343.7 ps at TT and
-304.5 ps at FF on average (``make views``). Timed flat over both levels,
-the taps spread by 4.1 ps at SS and 4.6 ps at FF, against 20 ps, and
-the latest flop sits 524.6 ps behind the pin at SS and 365.0 ps at FF,
-against 600 ps (run C06; the taps are listed in the plan's clock
-section). Ten of the H-tree's stages are the RVT twin of INVx11, chosen
+registers see core_clk 428.6 ps after the pin at SS, 345.8 ps at TT and
+302.9 ps at FF on average (``make views``). Timed flat over both levels,
+the taps spread by 7.7 ps at SS and 6.0 ps at FF, against 20 ps, and
+the latest flop sits 537.2 ps behind the pin at SS and 363.5 ps at FF,
+against 600 ps (run C07; the taps are listed in the plan's clock
+section). Six of the H-tree's stages are the RVT twin of INVx11, chosen
 on sign-off's parasitics of this layout (``flow/chp_plane/htree_trim.tcl``,
-run P16); a layout whose band is routed again needs its own trim.
+run P21); a layout whose band is routed again needs its own trim.
 
 Link layer
 ----------
@@ -339,10 +339,12 @@ The static drop is held within 3% of the supply, shared as 2.0% (14 mV)
 for the plane's top level, from its M9 pins to the partitions' M5 supply
 pins and the band's rails, and 1.0% (7 mV) for the partition, from its
 M5 pins. The plane's sign-off feeds each net at its M9 pins and draws
-35.1 mW in each partition, the partition's own figure (run 019), which
-counts its register files at 1.2 mW per 128x64 and 0.8 mW per 64x64. The
-partition drops 0.61% on VDD and 0.58% on VSS, and the top 1.30% on VDD
-and 1.74% on VSS (run 019), within its share.
+18.48 mW in each partition, the partition's own figure (runs P21 and
+020), which counts its register files at 1.2 mW per 128x64 and 0.8 mW
+per 64x64 and their clock pins at the energy that their Liberty gives
+each edge, gated to the cycles that read or write. The partition drops
+0.16% on VDD and 0.17% on VSS, and the top 0.68% on VDD and 0.91% on VSS
+(run 020), within its share.
 
 Scan
 ----
@@ -351,7 +353,7 @@ Each chain ends on a lockup latch of its own clock that opens on the
 falling edge, so ``scan_out`` changes after the falling edge and its
 budget counts from that edge. The scan flops' QN output inverts each
 segment, and a chain marked as inverting delivers the complement of what
-entered it. Lengths and polarity are those that runs C05 and C06 traced in the
+entered it. Lengths and polarity are those that runs C06 and C07 traced in the
 final netlists and shifted in simulation (``scripts/scan_shift.py``).
 
 .. list-table::
@@ -423,10 +425,9 @@ Open items
 
 One row of ``signoff/pending`` stands, and it does not bear on the views:
 the line rate, 8.163 cycles per line against 8.0 (runs 011, 013 and 017).
-Every other figure of the plan is met on these layouts (runs 019 and
-C06). The plane's timing views, read back alone, miss hold at FF by up to
-0.6 ps on three link inputs (above); sign-off and the flat session meet
-them.
+Every other figure of the plan is met on these layouts (runs 020 and
+C07). The plane's timing views, read back alone, meet setup and hold at
+SS and FF (above).
 
 The views themselves leave these open: the outline polygon needs an
 ``OVERLAP`` layer in the reader's technology, the timing views model an
@@ -434,9 +435,9 @@ ideal clock edge and leave out exceptions with ``-through`` or ``-to``,
 and the register files inside the partition have a typical-only model,
 so every timing figure through them is an estimate. The plane's timing
 views come from the plane's sign-off parasitics on the partitions' views;
-the flat session finds the partitions' views at most 3.7 ps optimistic
+the flat session finds the partitions' views at most 3.4 ps optimistic
 on hold at the top's registers fed from a partition at FF, against the
-5 ps of margin that the top keeps, and up to 12.6 ps optimistic at the
-link outputs, whose flat hold slack is +63.7 ps or more (run P17 and
-``make view-flat`` in run 019). The abstract leaves the notch open on every layer, where a view
+5 ps of margin that the top keeps, and up to 7.3 ps optimistic at the
+link outputs, whose flat hold slack is +62.1 ps or more (``make
+view-flat`` in run 020). The abstract leaves the notch open on every layer, where a view
 with the notch obstructed would keep the service controller out of it.

@@ -80,4 +80,8 @@ P19   4374315      signoff    +83.6     0         +6.2      n/a       0         
 P20   89274a7      views      +124.2    0         +5.6      n/a       n/a        8,075.6    plane views' constraints from a session of both corners: read-back hold -0.6 to +5.6 ps at FF (P20_views_reference.rst)
 P21   6bb490b+wt   eco        n/a       n/a       +5.0      0         0          8,293.5    plane, earliest of eight top trees, partition BUFx6f, one BUFx6f behind the top's tap; hold cells 7,490 (6.54%) (P21_plane_clock_offset.rst)
 P21   f2d7184      signoff    +124.5    0         +7.1      n/a       n/a        8,293.5    plane parasitics and slack; flat +106.7/+8.8 ps, taps 7.7/6.0 ps, insertion 537.2 ps, skew 71.3 ps
+020   b365bbf      signoff    +86.3     0         +7.3      n/a       0          4,114.4 partition from a clean clone in one make signoff, SIGNOFF PASS in sign-off and release run; 18.48 mW (020_release.rst)
+020   b365bbf      signoff    +124.5    0         +7.1      n/a       0          8,293.5    plane whole sign-off SIGNOFF OPEN on goals (line rate) alone, 29 passed; 162.8 mW; release run FAIL on it alone
+C07   b365bbf      flat SS    +106.7    0         +26.9     n/a       n/a        8,293.5    own checks of release 1.2, all pass; taps 7.7 ps, insertion 537.2 ps, skew 71.3 ps (C07_own_checks.rst)
+C07   b365bbf      flat FF    +345.5    0         +8.8      n/a       n/a        8,293.5    taps 6.0 ps; shift hold +8.8 ps; hold buffers top 6.54%, plane 4.58%
 ===== ============ ========== ========= ========= ========= ========= ========== ===================================
