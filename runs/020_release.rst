@@ -124,6 +124,26 @@ static drop VDD, VSS (top)         1.30%, 1.74%           0.68%, 0.91%
 static drop VDD, VSS (partition)   0.61%, 0.58%           0.16%, 0.17%
 ================================== ====================== ======================
 
+Power by class at the workload, from sign-off's power check at TT (``scripts/power_report.py`` on
+the power folders of the same layouts' sign-off in run P21, whose totals equal run 020's; release
+1.1 from run P18):
+
+=================================== ============ ============ ============ ============
+Class, mW                           Partition    Partition    Plane        Plane
+                                    1.1          1.2          1.1          1.2
+=================================== ============ ============ ============ ============
+clock                               2.83         2.49         3.12         2.97
+sequential                          2.20         2.20         4.91         4.91
+combinational                       0.85         0.84         6.87         7.09
+register files' clock pins          22.87        6.65         n/a          n/a
+register files' other pins          0.70         0.70         n/a          n/a
+register files' locked figure       5.60         5.60         n/a          n/a
+partitions (their own figure)       n/a          n/a          280.8        147.84
+total                               35.05        18.48        295.7        162.8
+=================================== ============ ============ ============ ============
+
+The plane's clock, sequential and combinational rows are the top's own cells.
+
 The power targets of this release, at least 10% under 1.1 (31.5 mW and 266 mW), are met with 47%
 and 45%. The register-file gates of run P19 give nearly all of it. The top's own power and the
 clock trees changed little: the top's 8,293.5 um2 of cells are 2.7% over 1.1's, in hold cells that
