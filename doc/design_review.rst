@@ -199,9 +199,9 @@ Register-file clock gates
 -------------------------
 
 The change that gates each register file's read and write clocks was
-reviewed against the plan and the changed RTL alone. The reviewer found
-the function unchanged, since the macro acts on an edge only with the
-port's enable high, and raised the points below. Figures are from the
+reviewed by one reader who saw only the plan and the changed RTL. The
+review found the function unchanged, since the macro acts on an edge
+only with the port's enable high, and raised the points below. Figures are from the
 partition's sign-off of run P19.
 
 .. list-table::
