@@ -57,7 +57,7 @@ stage_env = SCAN_FREE=1 DESIGN=$* BUILD_DIR=$(BUILD)/$* FLOW_SDC=$($*_SDC) FLOW_
 synth_env = SCAN_FREE=1 DESIGN=$* SYNTH_OUT=$(BUILD)/$*/synth SYNTH_NETLIST=$(BUILD)/$*/synth.v SYNTH_SDC=$($*_SDC) \
   SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
   SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SOURCES="$($*_SOURCES)"
-flow_lib = flow/lib/flow.tcl flow/lib/scan.tcl
+flow_lib = flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/spares.tcl
 # stages from the clock tree on repair and time both corners
 corner_env = FLOW_CORNERS="slow fast" FLOW_LIBS_slow="$(CELL_LIBS) $(MACRO_LIBS)" \
   FLOW_LIBS_fast="$(FAST_CELL_LIBS) $(FAST_MACRO_LIBS)"
@@ -77,7 +77,9 @@ $(BUILD)/%/place_gp.key: $(BUILD)/%/pdn.key FORCE
 	$(call write_key,$< flow/$*/place.tcl,)
 $(BUILD)/%/place_dp.key: $(BUILD)/%/place_gp.key FORCE
 	$(call write_key,$< flow/$*/place.tcl,)
-$(BUILD)/%/cts.key: $(BUILD)/%/place_dp.key FORCE
+$(BUILD)/%/spares.key: $(BUILD)/%/place_dp.key FORCE
+	$(call write_key,$< flow/$*/spares.tcl,)
+$(BUILD)/%/cts.key: $(BUILD)/%/spares.key FORCE
 	$(call write_key,$< flow/$*/clock.tcl,$(FAST_CELL_LIBS) $(FAST_MACRO_LIBS))
 $(BUILD)/%/grt.key: $(BUILD)/%/cts.key FORCE
 	$(call write_key,$< flow/$*/route.tcl,)
@@ -99,7 +101,9 @@ $(BUILD)/%/place_gp.odb: $(BUILD)/%/place_gp.key $(BUILD)/%/pdn.odb
 	$(call run_logged,$(stage_env) STAGE=place_gp $(PNR_RUN) flow/$*/place.tcl,place_gp)
 $(BUILD)/%/place_dp.odb: $(BUILD)/%/place_dp.key $(BUILD)/%/place_gp.odb
 	$(call run_logged,$(stage_env) STAGE=place_dp $(PNR_RUN) flow/$*/place.tcl,place_dp)
-$(BUILD)/%/cts.odb: $(BUILD)/%/cts.key $(BUILD)/%/place_dp.odb
+$(BUILD)/%/spares.odb: $(BUILD)/%/spares.key $(BUILD)/%/place_dp.odb
+	$(call run_logged,$(stage_env) $(PNR_RUN) flow/$*/spares.tcl,spares)
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.key $(BUILD)/%/spares.odb
 	$(call run_logged,$(stage_env) $(corner_env) $(PNR_RUN) flow/$*/clock.tcl,cts)
 $(BUILD)/%/grt.odb: $(BUILD)/%/grt.key $(BUILD)/%/cts.odb
 	$(call run_logged,$(stage_env) $(corner_env) STAGE=grt $(PNR_RUN) flow/$*/route.tcl,grt)
@@ -142,15 +146,16 @@ $(BUILD)/%/place_gp.eq: $(BUILD)/%/place_gp.odb
 	  $(EQ_RUN) $* $(BUILD)/$*/place_gp.v $(BUILD)/$*/synth/stages $(BUILD)/$*/equivalence
 
 define flow_design
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-place_gp $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-gds \
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-place_gp $(1)-spares $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-gds \
   $(1)-equivalence $(1)-check-floorplan
-.SECONDARY: $(foreach stage,synth floorplan pdn place_gp place_dp cts grt route eco,$(BUILD)/$(1)/$(stage).key) $(BUILD)/$(1)/final/klayout.lyt \
-  $(BUILD)/$(1)/synth.v $(foreach stage,floorplan pdn place_gp place_dp cts grt route eco,$(BUILD)/$(1)/$(stage).odb)
+.SECONDARY: $(foreach stage,synth floorplan pdn place_gp place_dp spares cts grt route eco,$(BUILD)/$(1)/$(stage).key) $(BUILD)/$(1)/final/klayout.lyt \
+  $(BUILD)/$(1)/synth.v $(foreach stage,floorplan pdn place_gp place_dp spares cts grt route eco,$(BUILD)/$(1)/$(stage).odb)
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-pdn: $(BUILD)/$(1)/pdn.odb
 $(1)-place_gp: $(BUILD)/$(1)/place_gp.odb
 $(1)-place: $(BUILD)/$(1)/place_dp.odb
+$(1)-spares: $(BUILD)/$(1)/spares.odb
 $(1)-cts: $(BUILD)/$(1)/cts.odb
 $(1)-grt: $(BUILD)/$(1)/grt.odb
 $(1)-route: $(BUILD)/$(1)/route.odb

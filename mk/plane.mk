@@ -26,7 +26,7 @@ $(BUILD)/chp_plane/%: MACRO_LIBS = $(PLANE_PORT_LIB)
 $(BUILD)/chp_plane/%: FAST_MACRO_LIBS = $(PLANE_PORT_VIEWS)/chp_port_fast.lib
 $(BUILD)/chp_plane/%: CELL_LIBS := $(CELL_LIBS) $(subst _RVT_,_LVT_,$(CELL_LIBS))
 $(BUILD)/chp_plane/%: FLOW_LEFS = $(PLANE_LEFS)
-$(BUILD)/chp_plane/%: flow_lib = flow/lib/flow.tcl flow/lib/scan.tcl flow/chp_plane/lib_plane.tcl $(PLANE_PORT_ABSTRACT)
+$(BUILD)/chp_plane/%: flow_lib = flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/chp_plane/lib_plane.tcl $(PLANE_PORT_ABSTRACT)
 
 # the top routes to the partition through a copy of its abstract, which has a way cut into each signal pin;
 # the stages read it, so its content is part of their keys. The partition's views are read as they

@@ -1,6 +1,6 @@
 source flow/chp_plane/setup.tcl
 
-load_stage place_dp
+load_stage spares
 set_dont_use $dont_use
 # the top's tree is built on the signal layers: held to the H-tree's layers, its upper levels spread
 # its registers over 110 ps in place of 45

@@ -57,6 +57,25 @@ set clock_window 4.0
 set port_rows 8
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
 
+# spares
+# groups of 15 cells on a tie, about 2% of the final cell area, which is 13% over the area at
+# placement (release 1.2). 40 groups stand within 20 um of the register block's and the serializer's
+# medians, enough for a 32-bit counter with its increment and read path. Spares keep out of the
+# fences and the channels.
+set spare_group {SDFHx1_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 2 \
+  BUFx2_ASAP7_75t_R 2 HB1xp67_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 \
+  XOR2x1_ASAP7_75t_R 1}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_share 0.02
+set spare_growth 1.13
+set spare_bin 20.0
+set spare_pitch 4.0
+set spare_halo $channel
+set spare_near {{^u_csr\.} 30 {^u_serializer\.} 10}
+set spare_near_radius 20.0
+set spare_focus {{^u_csr\.} 3 {^u_serializer\.} 3 {^u_merge\.} 2 {^u_xbar_sched\.} 2}
+set spare_region 64.0
+
 # clock tree
 # the H-tree runs on M6 and M7 between LVT INVx11 stages, whose input matches the partition's clock
 # pin (5.9 against 6.2 fF), in branch hops of at most 70 um and trunk hops of at most 80 um. RVT stages

@@ -1,6 +1,6 @@
 source flow/chp_port/setup.tcl
 
-load_stage place_dp
+load_stage spares
 set_dont_use $dont_use
 estimate_parasitics -placement
 

@@ -78,6 +78,22 @@ set scan_avoid_last {*sync1* *stage1*}
 set place_density 0.62
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN*}
 
+# spares
+# groups of 15 cells on a tie, about 2% of the final cell area, which is 12% over the area at
+# placement (release 1.2). The scoreboard, the egress arbiter and the link interfaces weigh more.
+set spare_group {SDFHx1_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 2 \
+  BUFx2_ASAP7_75t_R 2 HB1xp67_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 \
+  XOR2x1_ASAP7_75t_R 1}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_share 0.02
+set spare_growth 1.12
+set spare_bin 10.0
+set spare_pitch 4.0
+set spare_halo 0.0
+set spare_near {}
+set spare_focus {{^u_sb\.} 2 {^u_earb\.} 3 {^u_rx\.} 3 {^u_tx\.} 3}
+set spare_region 25.0
+
 # clock tree
 # a BUFx16f root over BUFx6f to BUFx16f levels puts the registers 245 to 257 ps behind the pin at the
 # slow corner at placement, in 311 buffers. A BUFx12 root over BUFx4 and BUFx8 levels took 634 buffers

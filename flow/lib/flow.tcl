@@ -4,6 +4,7 @@ set platform $::env(PLATFORM_DIR)
 set sdc_file $::env(FLOW_SDC)
 set_thread_count $::env(THREADS)
 file mkdir $build/reports
+source flow/lib/spares.tcl
 
 # one corner from FLOW_LIBS, or with FLOW_CORNERS each corner from FLOW_LIBS_<corner>
 proc read_libraries {} {
@@ -70,6 +71,7 @@ proc report_stage {stage} {
   report_checks -path_delay max -group_path_count 30 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report.setup.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt
   report_counts $report.counts.rpt
+  spare_check $stage
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     report_hold $report
   }
@@ -138,7 +140,7 @@ proc report_clock_arrivals {file clock} {
 # cells by kind; taps and endcaps are counted apart, as sign-off leaves them out of the cell count
 proc report_counts {file} {
   set counts [dict create cells 0 area 0.0 taps 0 macros 0 flops 0 latches 0 clock_gates 0 buffers 0 \
-    hold_buffers 0 hold_area 0.0 clock_buffers 0 fillers 0]
+    hold_buffers 0 hold_area 0.0 clock_buffers 0 fillers 0 spares 0 spare_area 0.0]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -157,6 +159,10 @@ proc report_counts {file} {
     }
     dict incr counts cells
     dict set counts area [expr {[dict get $counts area] + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      dict incr counts spares
+      dict set counts spare_area [expr {[dict get $counts spare_area] + $area}]
+    }
     if {[string match hold* [$inst getName]]} {
       dict incr counts hold_buffers
       dict set counts hold_area [expr {[dict get $counts hold_area] + $area}]
