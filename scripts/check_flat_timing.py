@@ -38,13 +38,15 @@ def main():
         if shift:
             if figures.text("mode") != "shift":
                 judge.fail(f"{corner}: the figures are of mode {figures.text('mode')}, not shift")
-            for key, what in (("clock_gates_open", "clock gates open"), ("scan_enables_high", "scan flops shifting")):
+            for key, what in (("clock_gates_open", "clock gates open"), ("scan_enables_high", "scan flops shifting"),
+                              ("spare_flops_held_low", "spare flops held out of shift")):
                 counts = figures.text(key).split()
                 if len(counts) != 2 or not all(count.isdigit() for count in counts):
                     judge.fail(f"{corner}: {key} is {figures.text(key)!r}, not two counts")
                     continue
                 held, total = map(int, counts)
-                judge.limit(f"{corner} {what} {held} of {total}", total > 0 and held == total)
+                spare = key == "spare_flops_held_low"
+                judge.limit(f"{corner} {what} {held} of {total}", (spare or total > 0) and held == total)
 
         # worst path of each class, and in shift of each class's scan hops, which the shift mode
         # must find in every class

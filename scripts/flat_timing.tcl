@@ -53,13 +53,29 @@ if {$mode eq "shift"} {
   foreach {name pattern} {clock_gates_open ICG* scan_enables_high SDFH*} {
     set cells [get_cells -hierarchical -filter "ref_name =~ $pattern"]
     set held 0
+    set counted 0
     foreach cell $cells {
+      if {[string match *spare_* [get_full_name $cell]]} continue
+      incr counted
       if {[sta::pin_sim_logic_value [get_pins [get_full_name $cell]/SE]] eq "1"} {
         incr held
       }
     }
-    puts $figures "$name $held [llength $cells]"
+    puts $figures "$name $held $counted"
   }
+
+  # spare flops are in no chain until a change uses them, so their scan enable stays tied low
+  set spares [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+  set low 0
+  set counted 0
+  foreach cell $spares {
+    if {![string match *spare_* [get_full_name $cell]]} continue
+    incr counted
+    if {[sta::pin_sim_logic_value [get_pins [get_full_name $cell]/SE]] eq "0"} {
+      incr low
+    }
+  }
+  puts $figures "spare_flops_held_low $low $counted"
 }
 
 # whole plane
