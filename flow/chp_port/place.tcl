@@ -8,8 +8,15 @@ if {$stage eq "place_gp"} {
 
   # first placement orders the chains by location
   global_placement -density $place_density -skip_initial_place
-  scan_stitch $scan_chains scan_in scan_out core_clk $lockup_master $scan_avoid_last
+  set chains [scan_stitch $scan_chains scan_in scan_out core_clk $lockup_master $scan_avoid_last]
   global_connect
+
+  # chain lengths, which the top's stitching reads
+  set report [open $build/reports/scan_chains.rpt w]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    puts $report "chain $chain: [llength [lindex $chains $chain]] flops"
+  }
+  close $report
 
   global_placement -timing_driven -density $place_density
   report_stage place_gp

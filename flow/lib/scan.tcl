@@ -65,13 +65,14 @@ proc scan_remove_if_unread {inst} {
 
 # chains by location: flops in strips from west to east, one chain a strip, each strip in a
 # serpentine from north to south. A chain that would end on a synchronizer's first stage is
-# ended one flop earlier, and that flop moves to the start of the next chain.
+# ended one flop earlier, and that flop moves to the start of the next chain. Spare flops stay
+# off the chains.
 proc scan_stitch {chain_count scan_in scan_out clock_port lockup_master {avoid_last {}}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lassign [$inst getLocation] x y
       lappend flops [list $inst $x $y]
     }
