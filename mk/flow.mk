@@ -74,7 +74,7 @@ $(BUILD)/%/floorplan.key: $(BUILD)/%/synth.key FORCE
 $(BUILD)/%/pdn.key: $(BUILD)/%/floorplan.key FORCE
 	$(call write_key,$< flow/$*/pdn.tcl,)
 $(BUILD)/%/place_gp.key: $(BUILD)/%/pdn.key FORCE
-	$(call write_key,$< flow/$*/place.tcl,)
+	$(call write_key,$< flow/$*/place.tcl $($*_PLACE_KEY_FILES),)
 $(BUILD)/%/place_dp.key: $(BUILD)/%/place_gp.key FORCE
 	$(call write_key,$< flow/$*/place.tcl,)
 $(BUILD)/%/cts.key: $(BUILD)/%/place_dp.key FORCE

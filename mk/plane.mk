@@ -39,6 +39,19 @@ $(PLANE_PORT_ABSTRACT): FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "abstract $@ changed"; fi
 $(BUILD)/chp_plane/floorplan.key: $(PLANE_PORT_ABSTRACT)
 
+# the top sizes the tails of its chains to the lengths of the partition's chains, which the
+# partition's placement reports. The top reads a copy, whose content is part of its placement key,
+# and the report is read as it stands, never made from here.
+PLANE_PORT_CHAINS ?= $(BUILD)/chp_port/reports/scan_chains.rpt
+PLANE_PORT_CHAINS_COPY = $(BUILD)/chp_plane/abstract/scan_chains.rpt
+$(PLANE_PORT_CHAINS_COPY): FORCE
+	@mkdir -p $(@D)
+	@test -f $(PLANE_PORT_CHAINS) || { echo "no partition scan chains at $(PLANE_PORT_CHAINS)"; exit 1; }
+	@cp $(PLANE_PORT_CHAINS) $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "partition chains $@ changed"; fi
+$(BUILD)/chp_plane/place_gp.key: $(PLANE_PORT_CHAINS_COPY)
+chp_plane_PLACE_KEY_FILES = $(PLANE_PORT_CHAINS_COPY)
+
 # the partition's timing views time every stage from synthesis on, so their content is part of
 # the keys from there
 chp_plane_KEY_VIEWS = $(PLANE_PORT_LIB) $(PLANE_PORT_VIEWS)/chp_port_fast.lib $(PLANE_PORT_TYPICAL_LIB)

@@ -370,17 +370,20 @@ module chp_plane
     rst_n <= top_rst_stage_n;
   end
 
-  // scan chains: south row on [3:0], north row on [7:4]
-  assign port_scan_in[0] = scan_in[3:0];
-  assign port_scan_in[1] = port_scan_out[0];
-  assign port_scan_in[2] = port_scan_out[1];
-  assign port_scan_in[3] = port_scan_out[2];
-  assign port_scan_in[4] = port_scan_out[3];
-  assign port_scan_in[5] = scan_in[7:4];
-  assign port_scan_in[6] = port_scan_out[5];
-  assign port_scan_in[7] = port_scan_out[6];
-  assign scan_out[3:0] = port_scan_out[4];
-  assign scan_out[7:4] = port_scan_out[7];
+  // scan chains. Chain k of 0 to 4 runs west to east through the south row without port k,
+  // through chain (k - p - 1) mod 5 of port p. Chain 5 + j runs through chain j of each north
+  // port and chain 3 of port 5 + j. The layout puts a tail of the top's own flops before each
+  // scan output, so that chains 0 to 8 are of one length.
+  assign port_scan_in[0] = scan_in[4:1];
+  assign port_scan_in[1] = {scan_in[0], port_scan_out[0][3:1]};
+  assign port_scan_in[2] = {port_scan_out[0][0], port_scan_out[1][3:1]};
+  assign port_scan_in[3] = {port_scan_out[1][0], port_scan_out[2][3:1]};
+  assign port_scan_in[4] = {port_scan_out[2][0], port_scan_out[3][3:1]};
+  assign scan_out[4:0] = {port_scan_out[3][0], port_scan_out[4]};
+  assign port_scan_in[5] = {port_scan_out[5][0], scan_in[7:5]};
+  assign port_scan_in[6] = {port_scan_out[6][1], port_scan_out[5][2:1], port_scan_out[5][3]};
+  assign port_scan_in[7] = {port_scan_out[7][2], port_scan_out[6][2], port_scan_out[6][3], port_scan_out[6][0]};
+  assign scan_out[7:5] = {port_scan_out[7][3], port_scan_out[7][1:0]};
 
   // top chains are stitched in the layout
   assign scan_out[9:8] = 2'b00;

@@ -32,27 +32,21 @@ proc plane_port_net {name} {
   return $net
 }
 
-# one chain through the scan flops of one clock, by location: columns of the given width from west to
-# east, each in a serpentine, so that no chain mixes clocks. The chain ends on a lockup latch of its
-# own clock and on no synchronizer's first stage, and each of its ports gets a buffer.
-proc plane_scan_stitch {chain clock_port column lockup_master port_buffer avoid_last} {
-  set block [ord::get_db_block]
-  set width [expr {round($column * [$block getDbUnitsPerMicron])}]
+# the scan flops whose clock reaches back to the port, less spares and the flops named in skip
+proc plane_scan_flops {clock_port {skip {}}} {
   set flops {}
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {[plane_clock_port $inst] ne $clock_port} continue
-    lassign [$inst getLocation] x y
-    set strip [expr {$x / $width}]
-    lappend flops [list $inst $strip [expr {$strip % 2 ? -$y : $y}]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    if {[dict exists $skip [$inst getName]] || [plane_clock_port $inst] ne $clock_port} continue
+    lappend flops $inst
   }
-  set order [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $flops]] { lindex $flop 0 }]
-  while {[scan_is_avoided [lindex $order end] $avoid_last]} {
-    set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
-  }
+  return $flops
+}
 
-  set previous [plane_port_net "scan_in\[$chain\]"]
-  foreach inst $order {
+# the flops in turn from a net, ended by a lockup latch of the clock beside the last flop
+proc plane_scan_link {chain previous flops clock_port lockup_master} {
+  set block [ord::get_db_block]
+  foreach inst $flops {
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} { $si disconnect }
     $si connect $previous
@@ -62,15 +56,35 @@ proc plane_scan_stitch {chain clock_port column lockup_master port_buffer avoid_
     }
     set previous [$qn getNet]
   }
-
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_master] scan_lockup_$chain]
   [$latch findITerm CLK] connect [[$block findBTerm $clock_port] getNet]
   [$latch findITerm D] connect $previous
-  set output [scan_free_output "scan_out\[$chain\]"]
-  [$latch findITerm Q] connect $output
-  lassign [[lindex $order end] getLocation] x y
+  lassign [[lindex $flops end] getLocation] x y
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
+  return $latch
+}
+
+# one chain through the given flops of one clock, by location: columns of the given width from
+# west to east, each in a serpentine. The chain ends on a lockup latch of its own clock and on no
+# synchronizer's first stage, and each of its ports gets a buffer.
+proc plane_scan_stitch {chain clock_port flops column lockup_master port_buffer avoid_last} {
+  set block [ord::get_db_block]
+  set width [expr {round($column * [$block getDbUnitsPerMicron])}]
+  set placed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set strip [expr {$x / $width}]
+    lappend placed [list $inst $strip [expr {$strip % 2 ? -$y : $y}]]
+  }
+  set order [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $placed]] { lindex $flop 0 }]
+  while {[scan_is_avoided [lindex $order end] $avoid_last]} {
+    set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+  }
+
+  set latch [plane_scan_link $chain [plane_port_net "scan_in\[$chain\]"] $order $clock_port $lockup_master]
+  set output [scan_free_output "scan_out\[$chain\]"]
+  [$latch findITerm Q] connect $output
 
   # port buffers at the pins
   foreach {net name} [list [plane_port_net "scan_in\[$chain\]"] scan_in_${chain} $output scan_out_${chain}] {
@@ -81,6 +95,102 @@ proc plane_scan_stitch {chain clock_port column lockup_master port_buffer avoid_
       -net_name ${name}_buffered -location $point
   }
   puts "scan: chain $chain on $clock_port has [llength $order] flops, ends at [[lindex $order end] getName]"
+  return $order
+}
+
+# the partition's chain lengths from its placement report, {chain length}
+proc plane_port_chain_lengths {file} {
+  set channel [open $file]
+  set lengths {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^chain (\d+): (\d+) flops$} $line -> chain length]} { dict set lengths $chain $length }
+  }
+  close $channel
+  if {![dict size $lengths]} { error "scan: no chain lengths in $file" }
+  return $lengths
+}
+
+# the partition chains between scan_in and scan_out of one chain, {instance chain} from the first,
+# followed back from the output through buffers and inverters
+proc plane_chain_segments {chain} {
+  set net [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]
+  set segments {}
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} {
+      if {"scan_in\[$chain\]" ni [lmap port [$net getBTerms] { $port getName }]} {
+        error "scan: chain $chain reaches back to [$net getName], which no cell drives"
+      }
+      return $segments
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      if {![regexp {^scan_out\[(\d+)\]$} [[$driver getMTerm] getName] -> inner]} {
+        error "scan: chain $chain reaches back to [$inst getName]/[[$driver getMTerm] getName]"
+      }
+      set segments [linsert $segments 0 [list $inst $inner]]
+      set net [[$inst findITerm "scan_in\[$inner\]"] getNet]
+      continue
+    }
+    set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $inputs] != 1} {
+      error "scan: chain $chain reaches back to [$inst getName] ([[$inst getMaster] getName])"
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+}
+
+# a tail of the given length between a partition's scan output pin and what the pin drove, ended
+# by a lockup latch of the clock: the candidates nearest the pin, in turn each the nearest to the
+# last, and on no synchronizer's first stage at the end.
+proc plane_scan_tail {chain pin candidates length clock_port lockup_master avoid_last} {
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set near {}
+  foreach inst $candidates {
+    lassign [$inst getLocation] flop_x flop_y
+    lappend near [list $inst [expr {abs($flop_x - $x) + abs($flop_y - $y)}]]
+  }
+  if {$length < 1 || $length > [llength $near]} {
+    error "scan: chain $chain needs a tail of $length flops, from [llength $near] left"
+  }
+  set left [lmap item [lrange [lsort -integer -index 1 $near] 0 [expr {$length - 1}]] { lindex $item 0 }]
+
+  set order {}
+  while {[llength $left]} {
+    set best 0
+    set best_distance -1
+    for {set i 0} {$i < [llength $left]} {incr i} {
+      lassign [[lindex $left $i] getLocation] flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $i
+        set best_distance $distance
+      }
+    }
+    lappend order [lindex $left $best]
+    lassign [[lindex $left $best] getLocation] x y
+    set left [lreplace $left $best $best]
+  }
+  while {[scan_is_avoided [lindex $order end] $avoid_last]} {
+    set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+  }
+
+  # the pin's loads and ports move behind the latch
+  set net [$pin getNet]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+  set ports [$net getBTerms]
+  foreach load $loads { $load disconnect }
+  foreach port $ports { $port disconnect }
+  set latch [plane_scan_link $chain $net $order $clock_port $lockup_master]
+  set output [odb::dbNet_create [ord::get_db_block] scan_tail_$chain]
+  [$latch findITerm Q] connect $output
+  foreach load $loads { $load connect $output }
+  foreach port $ports { $port connect $output }
   return $order
 }
 

@@ -168,10 +168,45 @@ if {$stage eq "place_gp"} {
   global_placement -timing_driven -routability_driven -density $place_density
   foreach inst $link_buffers { $inst setPlacementStatus PLACED }
 
-  # chains by location, one for each of the top's clocks
-  foreach {chain clock} $scan_chains {
-    plane_scan_stitch $chain $clock $scan_strip $lockup_master $scan_port_buffer $scan_avoid_last
+  # chains through the partitions, as the RTL wires them, and the partition flops on each
+  set port_lengths [plane_port_chain_lengths $scan_port_chains]
+  set core_flops [plane_scan_flops core_clk]
+  set total [llength $core_flops]
+  foreach chain $scan_tail_chains {
+    set segments($chain) [plane_chain_segments $chain]
+    set through($chain) 0
+    foreach segment $segments($chain) {
+      incr through($chain) [dict get $port_lengths [lindex $segment 1]]
+    }
+    incr total $through($chain)
   }
+
+  # each takes a tail of the top's core_clk flops nearest its last partition's scan output, so
+  # that it and the top's own core_clk chain come out of one length
+  set shares [expr {[llength $scan_tail_chains] + 1}]
+  set taken {}
+  set index 0
+  foreach chain $scan_tail_chains {
+    set share [expr {($index + 1) * $total / $shares - $index * $total / $shares}]
+    incr index
+    lassign [lindex $segments($chain) end] macro inner
+    set candidates [lmap inst $core_flops { expr {[dict exists $taken [$inst getName]] ? [continue] : $inst} }]
+    set tail [plane_scan_tail $chain [$macro findITerm "scan_out\[$inner\]"] $candidates \
+      [expr {$share - $through($chain)}] core_clk $lockup_master $scan_avoid_last]
+    foreach inst $tail {
+      dict set taken [$inst getName] 1
+    }
+    set route [lmap segment $segments($chain) { string cat [[lindex $segment 0] getName] : [lindex $segment 1] }]
+    puts "scan: chain $chain through $route with $through($chain) flops, then [llength $tail] top flops,\
+      ends at [[lindex $tail end] getName]"
+  }
+
+  # the rest by location, one chain for each of the top's clocks
+  foreach {chain clock} $scan_chains {
+    plane_scan_stitch $chain $clock [plane_scan_flops $clock $taken] $scan_strip $lockup_master \
+      $scan_port_buffer $scan_avoid_last
+  }
+  puts [format "scan: %d core_clk flops in %d chains, %.1f a chain" $total $shares [expr {double($total) / $shares}]]
   global_connect
 
   report_stage place_gp

@@ -40,10 +40,14 @@ set partition_strap_gap 1.0
 set partition_strap_pairs 3
 
 # scan
-# chains 8 and 9 run through the top's own flops of core_clk and ahb_clk, in strips of 20 um
+# chains 0 to 7 run through the partitions and end on a tail of the top's core_clk flops. Chains 8
+# and 9 run through the rest of the top's own flops of core_clk and ahb_clk, in strips of 20 um.
 set scan_enable scan_en
+set scan_tail_chains {0 1 2 3 4 5 6 7}
 set scan_chains {8 core_clk 9 ahb_clk}
 set scan_strip 20.0
+# the partition's chain lengths, from its placement
+set scan_port_chains $build/abstract/scan_chains.rpt
 set lockup_master DLLx1_ASAP7_75t_R
 set scan_port_buffer BUFx2_ASAP7_75t_R
 # synchronizer first stages, which no chain may end on
