@@ -53,8 +53,10 @@ runs them and expects the failure with a given message.
      - under 10%
      - ``check-cell-share-cases``
    * - ``check-scan-shift``
-     - a shift through every chain of the partition and of the top
-     - the traced length and polarity
+     - a shift through every chain of the partition and of the top, and
+       the balance of the top's ``core_clk`` chains
+     - the traced length and polarity, chains 0 to 8 within 2% of their
+       mean
      - ``check-scan-shift-cases``
    * - ``check-reset-x``
      - unknown control outputs after reset, in four states
@@ -223,7 +225,12 @@ Scan shift
 ``QN``) and lockup latches to ``scan_out[c]``. At the top a chain that
 enters a partition takes the length and polarity traced in the
 partition. A chain that branches, stops or ends at another output fails,
-as does a scan flop on no chain. It then writes a testbench that holds
+as does a scan flop on no chain. Spare flops (instance names beginning
+with ``spare_``) are counted and left out of that rule, and one that sits
+on a chain fails. At the top the trace also judges the balance. Every
+chain but chain 9 must lie within 2% of the mean length of those chains
+(``--balance 2 --apart 9`` in ``mk/checks.mk``). It then writes a
+testbench that holds
 ``scan_en`` and ``test_mode`` high, drives a random pattern into every
 chain in the low phase of the clock and reads the chain ends in the high
 phase, after the lockup latches have closed. Each chain must give the
@@ -236,8 +243,12 @@ the top's is its final one or, until that exists, its newest stage. The
 netlist runs in Verilator with cell models that Yosys makes from the
 typical Liberty, the project's clock gate model and empty fill and tap
 cells, from a random start state. The partition takes about a minute and
-the plane about ten. The bad case ties one scan flop's enable low in the
-partition's netlist, which the trace cannot see and the shift must.
+the plane about ten. One bad case ties one scan flop's enable low in the
+partition's netlist, which the trace cannot see and the shift must. The
+other swaps port 5's scan outputs 0 and 3 in the top's netlist, which
+takes a partition chain off chain 5 and leaves it about a quarter
+shorter than the others. That case runs the trace alone, which judges
+the balance.
 
 Four-state reset
 ----------------

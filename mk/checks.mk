@@ -194,17 +194,30 @@ $(SCAN_DIR)/chp_port/chains.json: $(PORT_FINAL_NETLIST) scripts/scan_shift.py
 	@mkdir -p $(@D)
 	python3 scripts/scan_shift.py trace --netlist $< --top chp_port --out $@
 
+# the top's core_clk chains, all but chain 9, lie within 2% of their mean length
+PLANE_SCAN_BALANCE = --balance 2 --apart 9
+
 check-scan-shift-plane: $(SCAN_DIR)/models/cells.v $(SCAN_DIR)/chp_port/chains.json
 	@$(top_netlist); sh scripts/scan_shift.sh $(SCAN_DIR)/chp_plane chp_plane $$top $< "$$partial" \
-	  $(SCAN_DIR)/chp_port/chains.json $(PORT_FINAL_NETLIST)
+	  $(SCAN_DIR)/chp_port/chains.json $(PORT_FINAL_NETLIST) "$(PLANE_SCAN_BALANCE)"
 
-# each case spoils the partition's final netlist by a sed script
+# each case spoils the partition's final netlist by a sed script, or with "# input: top" the top's
+# netlist, whose chains are then traced alone
 .PHONY: check-scan-shift-cases
 checks-cases: check-scan-shift-cases
 
-check-scan-shift-cases: $(SCAN_DIR)/models/cells.v
+check-scan-shift-cases: $(SCAN_DIR)/models/cells.v $(SCAN_DIR)/chp_port/chains.json
 	@for case in tests/cases/scan_shift/*.sed; do \
 	  name=$$(basename $$case .sed); dir=$(SCAN_DIR)/cases/$$name; mkdir -p $$dir; \
+	  if [ "$$($(call case_lines,$$case,input))" = top ]; then \
+	    $(top_netlist); sed -f $$case $$top > $$dir/chp_plane.v; \
+	    cmp -s $$top $$dir/chp_plane.v && { echo "$$name: the case changes nothing"; exit 1; }; \
+	    sh scripts/expect_failure.sh $$case $$dir/check.log python3 scripts/scan_shift.py trace --netlist $$dir/chp_plane.v \
+	      --top chp_plane --partition-chains $(SCAN_DIR)/chp_port/chains.json --out $$dir/chains.json \
+	      $(PLANE_SCAN_BALANCE) || exit 1; \
+	    rm -f $$dir/chp_plane.v; \
+	    continue; \
+	  fi; \
 	  sed -f $$case $(PORT_FINAL_NETLIST) > $$dir/chp_port.v; \
 	  cmp -s $(PORT_FINAL_NETLIST) $$dir/chp_port.v && { echo "$$name: the case changes nothing"; exit 1; }; \
 	  sh scripts/expect_failure.sh $$case $$dir/check.log sh scripts/scan_shift.sh $$dir chp_port $$dir/chp_port.v $< "" || exit 1; \

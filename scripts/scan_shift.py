@@ -2,7 +2,8 @@
 """Scan chains of a netlist: trace each from its scan_in to its scan_out, then write a shift testbench.
 
 trace: prints each chain's length and polarity and writes chains.json; fails on a chain that is
-missing, branches or ends elsewhere. judge: reads the simulation's log against chains.json.
+missing, branches or ends elsewhere, and with --balance on chains of unequal length. judge: reads
+the simulation's log against chains.json.
 """
 import argparse
 import json
@@ -17,6 +18,7 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
 FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 LOCKUP = re.compile(r"^DLL")
+SPARE = "spare_"
 PARTITION = "chp_port"
 
 
@@ -151,17 +153,43 @@ def trace_command(args):
         print(f"    chain {chain}: {found['length']} flops, {'inverting' if found['invert'] else 'plain'}, "
               f"own flops {len(found['flops'])}{through}")
 
-    # every scan flop of this level sits on exactly one chain
+    # every scan flop of this level sits on exactly one chain, and every spare flop on none
     own = [name for chain in range(width) for name in (level.trace(chain)["flops"] if str(chain) in chains else [])]
-    scan_flops = {name for name, (master, _pins) in module.instances.items() if SCAN_FLOP.match(master)}
-    other_flops = sum(1 for master, _pins in module.instances.values() if FLOP.match(master) and not SCAN_FLOP.match(master))
+    spares = {name for name, (master, _pins) in module.instances.items() if FLOP.match(master) and name.startswith(SPARE)}
+    scan_flops = {name for name, (master, _pins) in module.instances.items() if SCAN_FLOP.match(master)} - spares
+    other_flops = sum(1 for name, (master, _pins) in module.instances.items()
+                      if FLOP.match(master) and not SCAN_FLOP.match(master) and name not in spares)
     if len(own) != len(set(own)):
         judge.fail("a scan flop sits on two chains")
+    stitched_spares = spares & set(own)
+    if stitched_spares:
+        judge.fail(f"{len(stitched_spares)} spare flops sit on a chain, such as {min(stitched_spares)}")
     missing = scan_flops - set(own)
-    judge.limit(f"{len(chains)} of {width} chains traced, {len(set(own))} of {len(scan_flops)} scan flops on them "
-                f"({other_flops} flops without scan)", not missing and len(chains) == width)
+    judge.limit(f"{len(chains)} of {width} chains traced, {len(set(own) - spares)} of {len(scan_flops)} scan flops on them "
+                f"({other_flops} flops without scan, {len(spares)} spare flops left out)", not missing and len(chains) == width)
+
+    if args.balance is not None:
+        judge_balance(judge, chains, [chain for chain in range(width) if chain not in args.apart], args.balance)
     json.dump({"top": args.top, "width": width, "chains": chains}, open(args.out, "w"), indent=1)
     return judge.finish()
+
+
+def judge_balance(judge, chains, balanced, percent):
+    """The chains that are not kept apart must lie within a percentage of their mean length."""
+    named = f"chains {balanced[0]} to {balanced[-1]}" if balanced == list(range(balanced[0], balanced[-1] + 1)) \
+        else "chains " + ", ".join(str(chain) for chain in balanced)
+    untraced = [chain for chain in balanced if str(chain) not in chains]
+    if untraced:
+        judge.fail(f"{named}: balance not judged, chain {untraced[0]} is untraced")
+        return
+    lengths = [chains[str(chain)]["length"] for chain in balanced]
+    mean = sum(lengths) / len(lengths)
+    if not mean:
+        judge.fail(f"{named}: no flops on them")
+        return
+    low, high = (100.0 * (length - mean) / mean for length in (min(lengths), max(lengths)))
+    judge.limit(f"{named} within {percent:g}% of their mean of {mean:.1f} flops: {min(lengths)} to {max(lengths)} "
+                f"({low:+.2f}% to {high:+.2f}%)", max(-low, high) <= percent)
 
 
 def bench_command(args):
@@ -320,8 +348,8 @@ def judge_command(args):
             judge.fail(lines[0])
     judge.limit(f"{shifted} of {chains['width']} chains shifted with the traced length and polarity",
                 shifted == chains["width"])
-    if args.untraced:
-        judge.fail("some chains could not be traced, see above")
+    if args.trace_failed:
+        judge.fail("the trace failed, see above")
     if args.partial:
         judge.fail(f"not the final netlist: {args.partial}")
     return judge.finish()
@@ -335,6 +363,8 @@ def main():
     trace.add_argument("--top", required=True)
     trace.add_argument("--partition-chains", help="chains.json of the partition, for a top that instantiates it")
     trace.add_argument("--out", required=True)
+    trace.add_argument("--balance", type=float, help="percentage of their mean length within which the chains must lie")
+    trace.add_argument("--apart", type=int, nargs="*", default=[], help="chains left out of the balance")
     bench = commands.add_parser("bench")
     bench.add_argument("--netlist", required=True)
     bench.add_argument("--chains", required=True)
@@ -350,7 +380,7 @@ def main():
     judge.add_argument("--chains", required=True)
     judge.add_argument("--log", required=True)
     judge.add_argument("--partial", default="", help="why the netlist is not the final one")
-    judge.add_argument("--untraced", action="store_true", help="the trace failed on some chains")
+    judge.add_argument("--trace-failed", action="store_true", help="the trace failed, on a chain or a judgment")
     args = parser.parse_args()
     return {"trace": trace_command, "bench": bench_command, "judge": judge_command}[args.command](args)
 

@@ -1,8 +1,9 @@
 #!/bin/sh
-# usage: scan_shift.sh OUT TOP NETLIST MODELS PARTIAL [PARTITION_CHAINS PARTITION_NETLIST]
+# usage: scan_shift.sh OUT TOP NETLIST MODELS PARTIAL [PARTITION_CHAINS PARTITION_NETLIST [TRACE_OPTIONS]]
 # Traces the chains of NETLIST, builds a shift testbench around it in Verilator with the cell
 # models made from the Liberty, runs it and judges the log. PARTIAL, when not empty, says why the
-# netlist is not the final one, and fails the check after the run.
+# netlist is not the final one, and fails the check after the run. TRACE_OPTIONS go to the trace,
+# such as the balance of the chains' lengths.
 set -u
 out=$1
 top=$2
@@ -11,6 +12,7 @@ models=$4
 partial=$5
 partition_chains=${6:-}
 partition_netlist=${7:-}
+trace_options=${8:-}
 limit=${SCAN_TIMEOUT:-3600}
 mkdir -p "$out"
 rm -f "$out/chains.json" "$out/run.log"
@@ -22,7 +24,7 @@ done
 
 set -- --netlist "$netlist" --top "$top" --out "$out/chains.json"
 [ -n "$partition_chains" ] && set -- "$@" --partition-chains "$partition_chains"
-python3 scripts/scan_shift.py trace "$@" || traced=no
+python3 scripts/scan_shift.py trace "$@" $trace_options || traced=no
 [ -f "$out/chains.json" ] || { echo "FAIL scan shift of $top: no chain could be traced"; exit 1; }
 
 set -- --netlist "$netlist" --chains "$out/chains.json" --out "$out/scan_shift_tb.sv" --models "$models" \
@@ -44,5 +46,5 @@ status=$?
 
 set -- --chains "$out/chains.json" --log "$out/run.log"
 [ -n "$partial" ] && set -- "$@" --partial "$partial"
-[ "${traced:-yes}" = no ] && set -- "$@" --untraced
+[ "${traced:-yes}" = no ] && set -- "$@" --trace-failed
 python3 scripts/scan_shift.py judge "$@"
