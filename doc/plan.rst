@@ -321,8 +321,10 @@ Full scan uses the ASAP7 scan flops, whose QN output inverts each chain
 segment. Flops are swapped after the floorplan and chains are stitched by
 location after a first global placement. Each partition has 4 chains with
 a lockup latch at each scan output, which gives half a cycle of hold
-margin on the hop to the neighbour. The top has 10 chains, which never mix
-``core_clk`` and ``ahb_clk`` flops.
+margin on the hop to the next flop. The top has 10 chains, which never mix
+``core_clk`` and ``ahb_clk`` flops. The nine ``core_clk`` chains (0 to 8)
+must lie within 2% of their mean length, and chain 9 is kept apart.
+Spare flops, whose instance names begin with ``spare_``, lie on no chain.
 
 .. list-table:: Top-level scan chains
    :header-rows: 1
@@ -331,26 +333,48 @@ margin on the hop to the neighbour. The top has 10 chains, which never mix
    * - Chain
      - Route
      - Length (flops, traced)
-   * - 0 to 3
-     - from the notch edge west along the south row, chain i of ports 4,
-       3, 2, 1 and 0 in turn, back to the notch edge in the band
-     - 8,270 (chain 3: 8,275)
-   * - 4 to 7
-     - from the notch edge to port 7, west along the north row, chain
-       i - 4 of ports 7, 6 and 5, back in the band
-     - 4,962 (chain 7: 4,965)
+   * - k = 0 to 4
+     - east along the south row through chain (k - p - 1) mod 5 of each
+       port p other than port k, then a tail of the top's flops at the
+       last partition's scan output
+     - the mean of chains 0 to 8
+   * - k = 5 to 7
+     - chain k - 5 of ports 5, 6 and 7 in turn, with chain 3 of port k
+       straight after chain k - 5 of the same port, then a tail of the
+       top's flops at port 7's scan output
+     - the mean of chains 0 to 8
    * - 8
-     - the top's ``core_clk`` flops, ordered by location
-     - 8,046
+     - the top's other ``core_clk`` flops, ordered by location
+     - the mean of chains 0 to 8
    * - 9
-     - the ``ahb_clk`` flops
+     - the ``ahb_clk`` flops, ordered by location
      - 89
 
-Within a row each hop crosses one 4 um channel, from the scan output at the
-west end of one partition's crossbar edge to the scan input at the east
-end of the next. The lengths are those that the scan shift check traces on the final
-netlists (run C05). The longest chain, chain 3, shifts in 82.75 us at
-100 MHz.
+Every partition chain lies on exactly one top chain, and every top chain
+starts and ends at the notch's south edge. The RTL wires the partitions'
+chains to the scan ports. Placement then cuts each of chains 0 to 7 after
+its last partition and inserts a tail of the top's ``core_clk`` flops
+nearest that partition's scan output, each followed by the nearest one
+left, and a lockup latch of the top before ``scan_out``. Chains 8 and 9
+also end on a lockup latch of the top.
+
+Placement sizes the tails so that chains 0 to 8 come out of one length,
+and chain 8 takes the flops left over. It reads the partition's chain
+lengths from the report of the partition's placement, whose content is
+part of the top's placement key. With the chains of release 1.2 (1,654,
+1,654, 1,654 and 1,655 flops in each partition, 8,046 ``core_clk`` flops
+in the top), chains 0 to 7 each pass 6,617 partition flops and take a
+tail of about 159 top flops, and each of the nine holds about 6,776 of
+the 60,982 ``core_clk`` flops. Such a chain shifts in about 68 us at 100 MHz, where the longest
+chain of release 1.2 took 82.75 us.
+
+A hop between neighbours in a row crosses one 4 um channel, from the
+scan output near the east end of one partition's crossbar edge to the
+scan input near the west end of the next, about 20 um. A south chain that
+leaves out a port runs past that port's crossbar edge, about 125 um, and
+a north chain that passes two chains of one port runs back along its
+crossbar edge, about 80 um. The traced lengths are entered in the table
+from the scan shift check on the final netlists of release 1.3.
 
 Floorplan
 ---------
