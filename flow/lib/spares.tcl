@@ -90,7 +90,7 @@ proc spare_group {index point group tie_master clock_net} {
   set row [[[lindex [$block getRows] 0] getSite] getHeight]
   set prefix [format spare_g%03d $index]
   set tie [odb::dbInst_create $block [$db findMaster $tie_master] ${prefix}_tie]
-  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
   foreach iterm [$tie getITerms] {
     if {[$iterm isOutputSignal]} { $iterm connect $tie_net }
   }
