@@ -97,13 +97,14 @@ chp_plane-route-image: $(BUILD)/chp_plane/eco.odb
 # picture of the assembled plane for the README, drawn from its GDS and routed DEF as they stand:
 # build them first with chp_plane-gds
 PLANE_PICTURE_LAYOUT ?= $(BUILD)/chp_plane/final
+PLANE_PICTURE_PORT_LAYOUT ?= $(BUILD)/chp_port/final
 PLANE_PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 .PHONY: chp_plane-picture
 chp_plane-picture:
 	@mkdir -p doc/images
 	python3 scripts/plane_picture.py --gds $(PLANE_PICTURE_LAYOUT)/chp_plane.gds --def $(PLANE_PICTURE_LAYOUT)/chp_plane.def \
-	  --lef $(PLANE_PICTURE_LEFS) --out doc/images/chp_plane.png
+	  --port-def $(PLANE_PICTURE_PORT_LAYOUT)/chp_port.def --lef $(PLANE_PICTURE_LEFS) --out doc/images/chp_plane.png
 
 # static drop of the top's grid at the typical corner, and the bump sources for sign-off
 .PHONY: chp_plane-ir

@@ -21,6 +21,7 @@ MACRO_EDGE = (120, 60, 0)
 OUTLINE = (60, 60, 60)
 CLOCK = (255, 0, 140)
 HALO = (255, 255, 255)
+SPARE = (200, 20, 20)
 
 
 def read_notch(text, scale, die):
@@ -121,6 +122,8 @@ def main():
     parser.add_argument("--block", default="chp_port")
     parser.add_argument("--clock-nets", default="clk_hop_")
     parser.add_argument("--clock-cells", default=r"clk_htree_|clk_top_tap")
+    parser.add_argument("--port-def", help="the partition's routed DEF, for its spare groups")
+    parser.add_argument("--spares", default=r"spare_g\d+_tie$", help="one cell of each spare group")
     parser.add_argument("--width", type=int, default=1400)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -137,6 +140,16 @@ def main():
         if re.match(args.clock_cells, name):
             width, height, _kind = masters[master]
             clock_cells.append((x, y, x + width, y + height))
+
+    spare_points = [(x, y) for name, (_master, x, y, _orient) in components.items()
+                    if re.match(args.spares, name) and x is not None]
+    port_spares = []
+    if args.port_def:
+        _port_die, port_components = read_def(args.port_def)
+        port_spares = [(x, y) for name, (_master, x, y, _orient) in port_components.items()
+                       if re.match(args.spares, name) and x is not None]
+        if not port_spares:
+            raise LayoutError(f"{args.port_def}: no spare groups")
 
     layout = db.Layout()
     try:
@@ -159,6 +172,9 @@ def main():
             continue
         box = instance.dbbox()
         partitions.append((box.left, box.bottom, box.right, box.top))
+        for x, y in port_spares:
+            point = instance.dcplx_trans * db.DPoint(x, y)
+            spare_points.append((point.x, point.y))
         for inner in instance.cell.each_inst():
             width, height, kind = masters.get(inner.cell.name, (0, 0, ""))
             if kind.startswith("BLOCK"):
@@ -205,6 +221,12 @@ def main():
             for box in boxes:
                 fill(image, box, scale, colour, grow=half_width + grow)
 
+    # one mark for each spare group, over the cells
+    spare_marks = [place((x, y, x, y)) for x, y in spare_points]
+    for colour, grow in ((HALO, 1), (SPARE, 0)):
+        for box in spare_marks:
+            fill(image, box, scale, colour, grow=2 + grow)
+
     # die outline, with the notch's two edges
     x1, y1, x2, y2 = place(notch)
     frame(image, place(die), scale, OUTLINE)
@@ -215,7 +237,7 @@ def main():
     write_png(args.out, np.rint(image[::-1]).astype(np.uint8))
     print(f"{args.out}: {args.width} x {height} px, {len(cells[False])} top cells, {len(cells[True])} partition cells, "
           f"{len(partitions)} partitions, {len(macros)} register files, {nets} clock nets in {len(wires)} segments, "
-          f"{len(clock_cells)} clock cells")
+          f"{len(clock_cells)} clock cells, {len(spare_points)} spare groups")
     return 0
 
 
