@@ -432,7 +432,7 @@ estimate_parasitics -placement
 # setup only. Hold is repaired on global routes and again once routed: placement's estimates put the
 # top's registers 8 ps after the partitions' at the fast corner where the routed tree has them 9 ps
 # before, and hold repaired here took 9,800 buffers, many of them on the wrong side.
-repair_timing -setup
+repair_timing -setup -setup_margin 55
 plane_strip_cells
 detailed_placement
 check_placement -verbose

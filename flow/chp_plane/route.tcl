@@ -33,7 +33,9 @@ if {$stage eq "grt"} {
   # neighbours' coupling (203,000 buffers, 28% more area), which no limit asks for. Hold is repaired
   # without margin here, and with its margin once routed.
   global_route -start_incremental
-  repair_timing -setup
+  # repair to the specification's +50 ps at SS and a little over, since the partitions' scan outputs
+  # leave on the falling edge and their hops had ended 2 to 8 ps short at sign-off
+  repair_timing -setup -setup_margin 55
   # hold takes the delay cells, which the platform's bar on *xp* cells leaves out: with buffers alone
   # it took 7,393 cells and 597 um2 here, with the delay cells 3,557 and 265 um2
   set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_R}]
