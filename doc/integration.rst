@@ -414,6 +414,13 @@ top and all eight partitions enter and leave reset on the same edge, and
 all eight ``lnk<k>_ready`` outputs rise in the same cycle. No ordering
 between the two resets is needed, and each can be asserted alone.
 
+Both clocks must run while their resets are low, and a low pulse of any
+length is a full reset of its domain. The core logic, ``lnk<k>_ready`` and
+every link output take the core reset on the fifth ``core_clk`` edge after
+``core_rst_n`` falls. The bus side takes the AHB reset by the third
+``ahb_clk`` edge after ``ahb_rst_n`` falls. Until then the outputs keep
+their values.
+
 While the core domain is in reset every AHB access ends with ERROR. An
 AHB reset alone leaves the core running with its register values. After
 ``ahb_rst_n`` rises, the AHB master must keep the bus idle for four

@@ -300,7 +300,7 @@ error response to an undefined opcode.
      - tag of the rejected request
    * - [10:8]
      - strongest legal state of the seven responses (M, O, E, S, I in
-       that order); codes 5 to 7 are left out
+       that order); codes 5 to 7 are left out, and I when none is legal
      - 0
    * - [18:11]
      - data-sender mask, bit p set when socket p flagged data
@@ -357,13 +357,15 @@ beat giving the beat's place. The plane starts a half only while it holds
 at least 4 transmit data credits.
 
 Parity is checked on every received beat. A beat that fails is counted as
-one parity error and leaves with all eight parity bits inverted. Beat data
+one parity error and leaves with each parity bit the inverse of its byte's
+even parity. Beat data
 is never changed.
 
 Credits and capacities
 ----------------------
 
-A one-cycle pulse on a credit signal returns one credit. A sender sends
+A credit signal returns one credit at each rising edge at which it is 1.
+A sender sends
 only while it holds a credit and spends one per message, or one per beat
 on the data channel.
 
@@ -404,6 +406,13 @@ transmit credit counts start at 0.
 The link layer must clear its own credit counts while ready is 0, and on
 any low on ready it abandons every outstanding request, snoop and partly
 sent line and sends nothing that belongs to them afterwards.
+
+Both clocks must run while their resets are low, and a low pulse of any
+length is a full reset of its domain. The core logic, ``lnk<k>_ready`` and
+every link output take the core reset on the fifth ``core_clk`` edge after
+``core_rst_n`` falls. The bus side takes the AHB reset by the third
+``ahb_clk`` edge after ``ahb_rst_n`` falls. Until then the outputs keep
+their values.
 
 A core reset alone (``core_rst_n``) returns all core state to its reset
 value, except the AHB handshake's address, data and error-flag registers,
@@ -510,7 +519,10 @@ Where requests meet
        or waits as well is free. Nothing is lost, and each port's order is
        kept. Back pressure reaches the link through the request credits.
    * - Pended-request store full (64 slots of one port)
-     - The port takes no further coherent request from its request queue
+     - Every coherent request holds a slot from its arrival until it is
+       broadcast, so a port holds at most 64, its request queue included,
+       and it returns a request credit only while a slot is free for it.
+       The port takes no further coherent request from its request queue
        until a slot frees, and withholds request credits. Whether an
        undefined opcode queued behind is answered earlier is free.
    * - A link write and a wake read to one slot in one cycle
@@ -618,7 +630,8 @@ unmapped offsets read 0, all with an OKAY response.
      - ``CNT_REQUESTS``
      - RO
      - 0
-     - coherent requests admitted (not wakes)
+     - coherent requests that allocate or take over an entry (not waiters
+       or wakes)
    * - 0x024
      - ``CNT_WAITERS``
      - RO

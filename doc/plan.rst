@@ -187,8 +187,8 @@ least 12 + d plus a few entries of margin. The throughput run's sockets
 answer with d = 8, which sets the floor at 24. At d = 16 and depth 24 the
 rate would be 28/24 = 1.17 cycles per request.
 
-As built, the request path takes 8 cycles and the response path 7, one
-more each than planned, and an entry stays busy for about 14 + d cycles. The
+As built, the request path takes 8 cycles, one more than planned, and the
+response path 6, so an entry stays busy for about 13 + d cycles. The
 workload run measured a floor above 24 for d = 8: 1.068 cycles per request
 at depth 24, 1.002 at 28 and 1.000 at 32 (run 010).
 
