@@ -397,9 +397,32 @@ module chp_port_sb
     end
   end
 
+  // a FWD is on the pins for the cycle after its take, and the socket samples it at that cycle's end. Its
+  // response can be sampled from the next edge on and is checked a cycle later, so the entry waits from
+  // two cycles after the take.
+  logic               fwd_sent;
+  logic [INDEX_W-1:0] fwd_sent_index;
+  logic               fwd_sampled;
+  logic [INDEX_W-1:0] fwd_sampled_index;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fwd_sent <= 1'b0;
+      fwd_sent_index <= '0;
+      fwd_sampled <= 1'b0;
+      fwd_sampled_index <= '0;
+    end else begin
+      fwd_sent <= tx_request_take & ~offer_fack;
+      fwd_sent_index <= offer_index;
+      fwd_sampled <= fwd_sent;
+      fwd_sampled_index <= fwd_sent_index;
+    end
+  end
+
   // entry state
   logic [DEPTH-1:0] fwd_hit;
   logic [DEPTH-1:0] take_hit;
+  logic [DEPTH-1:0] sampled_hit;
   logic [DEPTH-1:0] response_hit;
   logic [DEPTH-1:0] done_hit;
 
@@ -407,18 +430,19 @@ module chp_port_sb
     for (int i = 0; i < DEPTH; i++) begin
       fwd_hit[i] = fwd_accept & (fwd_index == INDEX_W'(i));
       take_hit[i] = tx_request_take & (offer_index == INDEX_W'(i));
+      sampled_hit[i] = fwd_sampled & (fwd_sampled_index == INDEX_W'(i));
       response_hit[i] = response_good & (response_index == INDEX_W'(i));
       done_hit[i] = merged_take & (merged_index == INDEX_W'(i));
     end
   end
 
-  // a bypassed message sets the state of the entry written in the same cycle
+  // a bypassed FACK sets fack_sent of the entry written in the same cycle
   always_ff @(posedge clk) begin
     if (reset) begin
       waiting <= '0;
       fack_sent <= '0;
     end else begin
-      waiting <= (waiting & ~response_hit & ~fwd_hit) | (take_hit & {DEPTH{~offer_fack}});
+      waiting <= (waiting & ~response_hit & ~fwd_hit) | sampled_hit;
       fack_sent <= (fack_sent & ~done_hit & ~fwd_hit) | (take_hit & {DEPTH{offer_fack}});
     end
   end
