@@ -113,13 +113,9 @@ module chp_port_earb
       current <= '0;
       current_left <= '0;
       second_last <= '0;
-      for (int s = 0; s < NUM_PORTS; s++) begin
-        passed[s] <= '0;
-      end
     end else if (half_start) begin
       if (half_second) begin
         second_last <= half_source;
-        passed[half_source] <= '0;
       end else begin
         if ((half_source == current) & (current_left != 4'd0)) begin
           current_left <= current_left - 1'b1;
@@ -127,10 +123,24 @@ module chp_port_earb
           current <= half_source;
           current_left <= (start_weight == 4'd0) ? 4'd0 : start_weight - 1'b1;
         end
-        for (int s = 0; s < NUM_PORTS; s++) begin
-          if (second_ready[s] & (passed[s] != 4'hf)) begin
-            passed[s] <= passed[s] + 1'b1;
-          end
+      end
+    end
+  end
+
+  // passes since the source last had no complete second half with its critical half sent. The count is
+  // kept when a second half leaves, because the younger ones of the source may have been passed as often,
+  // so it bounds every waiting second half of the source.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int s = 0; s < NUM_PORTS; s++) begin
+        passed[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < NUM_PORTS; s++) begin
+        if (~second_ready[s]) begin
+          passed[s] <= '0;
+        end else if (half_start & ~half_second & (passed[s] != 4'hf)) begin
+          passed[s] <= passed[s] + 1'b1;
         end
       end
     end

@@ -1092,7 +1092,7 @@ module tb_port;
       test_egress();
       test_egress_rate();
       egress_order(32'h0000_0030, 4'd15, weighted_sources, "C1 C1 C1 C2 C2 S1 S2 S1 S2 S1 ");
-      egress_order(32'h0000_0030, 4'd0, weighted_sources, "C1 C1 S1 C1 S1 C2 S1 C2 S2 S2 ");
+      egress_order(32'h0000_0030, 4'd0, weighted_sources, "C1 C1 S1 S1 C1 C2 S1 C2 S2 S2 ");
     end
     if (errors == 0) begin
       $display("PASS tb_port %s", which);
