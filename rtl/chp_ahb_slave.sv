@@ -2,6 +2,9 @@ module chp_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
 
+  // low as soon as ahb_rst_n falls, and released two edges before rst_n
+  input  logic        rst_early_n,
+
   // core reset as seen in this domain, low while the core is in reset
   input  logic        core_ready,
 
@@ -68,7 +71,6 @@ module chp_ahb_slave (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bus_state <= BUS_IDLE;
-      ready_out <= 1'b1;
       hresp <= 1'b0;
       hrdata <= '0;
       hs_req <= 1'b0;
@@ -79,7 +81,6 @@ module chp_ahb_slave (
           hresp <= 1'b0;
           if (accept) begin
             size_error <= hsize != 3'd2;
-            ready_out <= 1'b0;
             bus_state <= BUS_WAIT;
           end
         end
@@ -104,23 +105,46 @@ module chp_ahb_slave (
               bus_state <= BUS_ERROR;
             end else begin
               hrdata <= hs_rdata;
-              ready_out <= 1'b1;
               bus_state <= BUS_IDLE;
             end
           end
         end
         default: begin
-          ready_out <= 1'b1;
           bus_state <= BUS_IDLE;
         end
       endcase
     end
   end
 
-  // hreadyout is low while this side is in reset, so that a transfer offered
-  // then waits and is taken on the first edge after the reset instead of being
-  // lost. Both inputs of the gate are flops.
-  assign hreadyout = ready_out && rst_n;
+  // Ready is set as soon as ahb_rst_n falls, because the state machine takes
+  // the reset only on the third edge and hreadyout must be high throughout the
+  // reset.
+  always_ff @(posedge clk or negedge rst_early_n) begin
+    if (!rst_early_n) begin
+      ready_out <= 1'b1;
+    end else if (!rst_n) begin
+      ready_out <= 1'b1;
+    end else begin
+      case (bus_state)
+        BUS_IDLE: begin
+          if (accept) begin
+            ready_out <= 1'b0;
+          end
+        end
+        BUS_REQ: begin
+          if (core_ready && ack_sync && !hs_error) begin
+            ready_out <= 1'b1;
+          end
+        end
+        BUS_ERROR: begin
+          ready_out <= 1'b1;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  assign hreadyout = ready_out;
 
   // Address and write data have no reset. The core side may be capturing
   // them when this domain is reset, so they must not change then.

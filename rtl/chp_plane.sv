@@ -213,6 +213,7 @@ module chp_plane
   // resets
   logic                                    core_rst_sync_n;
   logic                                    ahb_rst_sync_n;
+  logic                                    ahb_rst_early_n;
   logic                                    core_ready_ahb;
   logic [NUM_PORTS-1:0]                    port_rst_n;
   logic                                    top_rst_stage_n;
@@ -348,7 +349,8 @@ module chp_plane
     .clk        (ahb_clk),
     .rst_async_n(ahb_rst_n),
     .test_mode  (test_mode),
-    .rst_n      (ahb_rst_sync_n)
+    .rst_n      (ahb_rst_sync_n),
+    .rst_early_n(ahb_rst_early_n)
   );
 
   // The core reset is also synchronized into the ahb_clk domain. Its
@@ -530,6 +532,7 @@ module chp_plane
   chp_ahb_slave u_ahb_slave (
     .clk       (ahb_clk),
     .rst_n     (ahb_rst_sync_n),
+    .rst_early_n(ahb_rst_early_n),
     .core_ready(core_ready_ahb),
     .hsel      (ahb_hsel),
     .haddr     (ahb_haddr[11:2]),

@@ -2,7 +2,8 @@ module chp_reset_sync (
   input  logic clk,
   input  logic rst_async_n,
   input  logic test_mode,
-  output logic rst_n
+  output logic rst_n,
+  output logic rst_early_n
 );
 
   logic clear_n;
@@ -22,6 +23,9 @@ module chp_reset_sync (
       sync2 <= sync1;
     end
   end
+
+  // the second stage for asynchronous clears, held off in test mode like the stages themselves
+  assign rst_early_n = sync2 | test_mode;
 
   // two common stages without reset, so that every synchronous-reset flop
   // sees the asserting edge in the same cycle
