@@ -73,7 +73,6 @@ module chp_ahb_slave (
       bus_state <= BUS_IDLE;
       hresp <= 1'b0;
       hrdata <= '0;
-      hs_req <= 1'b0;
       size_error <= 1'b0;
     end else begin
       case (bus_state)
@@ -89,17 +88,14 @@ module chp_ahb_slave (
             hresp <= 1'b1;
             bus_state <= BUS_ERROR;
           end else if (settle_count == '0 && !ack_sync) begin
-            hs_req <= 1'b1;
             bus_state <= BUS_REQ;
           end
         end
         BUS_REQ: begin
           if (!core_ready) begin
-            hs_req <= 1'b0;
             hresp <= 1'b1;
             bus_state <= BUS_ERROR;
           end else if (ack_sync) begin
-            hs_req <= 1'b0;
             if (hs_error) begin
               hresp <= 1'b1;
               bus_state <= BUS_ERROR;
@@ -116,14 +112,17 @@ module chp_ahb_slave (
     end
   end
 
-  // Ready is set as soon as ahb_rst_n falls, because the state machine takes
-  // the reset only on the third edge and hreadyout must be high throughout the
-  // reset.
+  // Ready and request take their reset values as soon as ahb_rst_n falls,
+  // because the state machine takes the reset only on the third edge.
+  // hreadyout must be high throughout the reset, and a request raised in
+  // between would carry write data that the master no longer drives.
   always_ff @(posedge clk or negedge rst_early_n) begin
     if (!rst_early_n) begin
       ready_out <= 1'b1;
+      hs_req <= 1'b0;
     end else if (!rst_n) begin
       ready_out <= 1'b1;
+      hs_req <= 1'b0;
     end else begin
       case (bus_state)
         BUS_IDLE: begin
@@ -131,15 +130,22 @@ module chp_ahb_slave (
             ready_out <= 1'b0;
           end
         end
+        BUS_WAIT: begin
+          if (!size_error && core_ready && settle_count == '0 && !ack_sync) begin
+            hs_req <= 1'b1;
+          end
+        end
         BUS_REQ: begin
+          if (!core_ready || ack_sync) begin
+            hs_req <= 1'b0;
+          end
           if (core_ready && ack_sync && !hs_error) begin
             ready_out <= 1'b1;
           end
         end
-        BUS_ERROR: begin
+        default: begin
           ready_out <= 1'b1;
         end
-        default: ;
       endcase
     end
   end
