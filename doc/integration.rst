@@ -419,7 +419,8 @@ length is a full reset of its domain. The core logic, ``lnk<k>_ready`` and
 every link output take the core reset on the fifth ``core_clk`` edge after
 ``core_rst_n`` falls. The bus side takes the AHB reset by the third
 ``ahb_clk`` edge after ``ahb_rst_n`` falls. Until then the outputs keep
-their values.
+their values, except ``ahb_hreadyout``, which is 1 from the fall of
+``ahb_rst_n``.
 
 While the core domain is in reset every AHB access ends with ERROR. An
 AHB reset alone leaves the core running with its register values. After

@@ -412,7 +412,8 @@ length is a full reset of its domain. The core logic, ``lnk<k>_ready`` and
 every link output take the core reset on the fifth ``core_clk`` edge after
 ``core_rst_n`` falls. The bus side takes the AHB reset by the third
 ``ahb_clk`` edge after ``ahb_rst_n`` falls. Until then the outputs keep
-their values.
+their values, except ``ahb_hreadyout``, which is 1 from the fall of
+``ahb_rst_n``.
 
 A core reset alone (``core_rst_n``) returns all core state to its reset
 value, except the AHB handshake's address, data and error-flag registers,
@@ -428,7 +429,8 @@ or not. The bus side leaves reset on the fourth rising edge of
 ``ahb_clk`` after ``ahb_rst_n`` rises (two synchronizer and two common
 stages). The first transfer that it can take is sampled on the fifth
 edge, and it waits for the handshake of any earlier access to finish
-before it starts. A transfer presented earlier is ignored.
+before it starts. A transfer presented earlier is ignored and gets a
+zero-wait OKAY, and a read returns 0.
 
 The core side has the same synchronizer. The core logic, in the top and
 in the partitions alike, leaves reset a fixed number of ``core_clk`` edges
@@ -457,7 +459,8 @@ logged as an opcode error. Coherent requests follow these rules.
    number given to a new allocation is any free one.
 4. Each of the seven other sockets must answer a FWD with exactly one
    snoop response carrying its number. The port accepts it in any cycle
-   after the one in which the FWD was on its pins.
+   after the one in which the FWD was on its pins. A response in that
+   cycle or earlier is idle.
 5. When all seven responses are in, the merged response goes to the
    requester. It leaves its port in a later cycle than the transaction's
    FACK.

@@ -111,7 +111,9 @@ named by its plusargs.
      - passes
    * - ``+test=errors``
      - Parity errors, undefined opcodes, several errors in one cycle, W1C
-       while errors keep arriving, and the response-queue case of R6.
+       while errors keep arriving, the response-queue case of R6, and snoop
+       responses sampled one edge before their FWD reaches the socket and
+       on that edge, which must be idle.
      - passes
    * - ``+test=full``
      - Table full, store full, credit starvation on each channel in each
@@ -120,8 +122,9 @@ named by its plusargs.
      - passes
    * - ``+test=writeback``
      - R1 with exactly its two lines, writeback data after the FACK, the
-       home's answer after the whole line (S1), and a WB overtaken by an
-       RDO with cancel set (S2).
+       home's answer after the whole line (S1), a WB overtaken by an
+       RDO with cancel set (S2), and five sources queuing lines for a socket
+       that returns data credits slowly, at ``LIMIT`` 1 and 2.
      - passes
    * - ``+test=core_reset``
      - Core resets in mid-traffic with an open scoreboard entry and a
@@ -133,8 +136,10 @@ named by its plusargs.
    * - ``+test=ahb``
      - The register map, an AHB reset alone in mid-traffic with an access
        in the first cycle after it, short core reset pulses at each phase
-       of the handshake for a read and a write (R4, S4), and a read caught
-       by a core reset (S5).
+       of the handshake for a read and a write (R4, S4), a read caught
+       by a core reset (S5), ``ahb_hreadyout`` high through AHB resets and
+       the four edges after them with IDLE, BUSY and read transfers, and
+       writes, a W1C and a ``CLEAR`` cut short by an AHB reset.
      - passes
    * - ``+test=slow_socket``
      - The workload's requests with d = 24, showing the rate falling past
