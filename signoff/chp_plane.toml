@@ -117,6 +117,6 @@ modes = ["func"]
 reason = "asynchronous resets, asserted at their synchronizers and released synchronously"
 
 # the partition's views carry no power, so each instance adds the figure of its own sign-off
-# run (P19, its workload at 850 MHz)
+# run (021, its workload at 850 MHz)
 [power]
-macro_mw.chp_port = 18.48
+macro_mw.chp_port = 18.59
