@@ -342,8 +342,8 @@ twelve runs.
      - The allocation pointer names slot 15 only while slot 15 is free, so
        the extra writes land in a slot that holds no line. The line that
        next takes the slot writes its metadata on its first beat.
-   * - ``chp_port_earb.sv:120``, the round-robin pointer over second halves
-       moves on critical halves instead (partition)
+   * - ``chp_port_earb.sv:117``, the round-robin pointer over second halves
+       moves in cycles without a start instead of at a start (partition)
      - Only the order of second halves from different sources changes, and
        the interface document leaves that choice free. The ``LIMIT`` bound
        still holds, because a second half that has reached it goes before
