@@ -293,7 +293,11 @@ synchronizers in the top and released synchronously. Each synchronizer
 output passes two common flops without reset before it fans out, so every
 flop of the domain enters and leaves reset on the same edge. All other
 flops have a synchronous reset, since the ASAP7 scan flops have no
-asynchronous one. The top sends each partition a registered reset through
+asynchronous one, except two flops of the bus side. The ready flop behind
+``ahb_hreadyout`` and the handshake request take the AHB synchronizer's
+second stage as an asynchronous set and clear, so that ``ahb_hreadyout``
+is 1 and the request is down from the moment ``ahb_rst_n`` falls. Like
+the synchronizer's own flops, they are on no scan chain. The top sends each partition a registered reset through
 the same number of stages as its own logic sees, so the top and all eight
 partitions share the reset edges.
 

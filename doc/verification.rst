@@ -295,10 +295,10 @@ survivors, which the present runs catch.
    * - ``chp_port_ebuf.sv:180``, the shift into parity flag 0 of egress
        line 8 at port 5 stuck at 1
      - ``+test=writeback``
-   * - ``chp_ahb_slave.sv:100``, the acknowledge condition inverted where it
+   * - ``chp_ahb_slave.sv:98``, the acknowledge condition inverted where it
        sets ``hresp``
      - ``+test=latency``
-   * - ``chp_port_sb.sv:410``, a snoop response at port 5 marks its entry
+   * - ``chp_port_sb.sv:434``, a snoop response at port 5 marks its entry
        answered whether it is valid or not
      - ``+test=full``
    * - ``chp_port_ebuf.sv:152``, the metadata clock gate of egress line 7 at
