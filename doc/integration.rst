@@ -353,7 +353,7 @@ Each chain ends on a lockup latch of its own clock that opens on the
 falling edge, so ``scan_out`` changes after the falling edge and its
 budget counts from that edge. The scan flops' QN output inverts each
 segment, and a chain marked as inverting delivers the complement of what
-entered it. Lengths and polarity are those that runs C06 and C07 traced in the
+entered it. Lengths and polarity are those that run C08 traced in the
 final netlists and shifted in simulation (``scripts/scan_shift.py``).
 
 .. list-table::
@@ -365,41 +365,43 @@ final netlists and shifted in simulation (``scripts/scan_shift.py``).
      - Clock
      - Inverting
      - Route
-   * - 0, 1, 2
-     - 8,270 each
+   * - 0, 1, 3
+     - 6,786 each
      - core_clk
      - no
-     - chain k of each of ``u_port0`` to ``u_port4``
-   * - 3
-     - 8,275
+     - chain (k - p - 1) mod 5 of each port p of ``u_port0`` to ``u_port4``
+       other than port k, then a tail of the top's flops
+   * - 2, 4
+     - 6,787 each
      - core_clk
      - yes
-     - chain 3 of each of ``u_port0`` to ``u_port4``
-   * - 4, 5, 6
-     - 4,962 each
+     - as chains 0, 1 and 3
+   * - 5, 7
+     - 6,786 each
      - core_clk
      - no
-     - chain k - 4 of each of ``u_port5`` to ``u_port7``
-   * - 7
-     - 4,965
+     - chain k - 5 of ``u_port5`` to ``u_port7`` in turn, with chain 3 of
+       port k after that of the same port, then a tail of the top's flops
+   * - 6
+     - 6,787
      - core_clk
      - yes
-     - chain 3 of each of ``u_port5`` to ``u_port7``
+     - as chains 5 and 7
    * - 8
-     - 8,046
+     - 6,787
      - core_clk
-     - no
-     - the top's own ``core_clk`` flops, by location
+     - yes
+     - the top's other ``core_clk`` flops, by location
    * - 9
-     - 89
+     - 87
      - ahb_clk
      - yes
      - the ``ahb_clk`` flops
 
 Chain k starts at ``scan_in[k]`` and ends at ``scan_out[k]``, both on the
-notch's south edge. Each partition has four chains of 1,654, 1,654, 1,654
-and 1,655 flops, the last inverting. The longest chain shifts in 82.75 us
-at 100 MHz.
+notch's south edge. Each partition has four chains of 1,657, 1,657, 1,657
+and 1,658 flops, the first three inverting. Spare flops lie on no chain.
+The longest chain shifts in 67.87 us at 100 MHz.
 
 Resets
 ------

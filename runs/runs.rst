@@ -84,4 +84,9 @@ P21   f2d7184      signoff    +124.5    0         +7.1      n/a       n/a       
 020   b365bbf      signoff    +124.5    0         +7.1      n/a       0          8,293.5    plane whole sign-off SIGNOFF OPEN on goals (line rate) alone, 29 passed; 162.8 mW; release run FAIL on it alone
 C07   b365bbf      flat SS    +106.7    0         +26.9     n/a       n/a        8,293.5    own checks of release 1.2, all pass; taps 7.7 ps, insertion 537.2 ps, skew 71.3 ps (C07_own_checks.rst)
 C07   b365bbf      flat FF    +345.5    0         +8.8      n/a       n/a        8,293.5    taps 6.0 ps; shift hold +8.8 ps; hold buffers top 6.54%, plane 4.58%
+021   27f9baa      signoff    +85.5     0         +7.0      n/a       0          4,220.0 partition, four RTL repairs laid out anew with spare cells, SIGNOFF PASS, 18.59 mW (021_repairs.rst)
+021   27f9baa      eco        +50.4     0         n/a       0         0          8,191.5    plane, H-tree trimmed on its own layout, trim's fixed point reached (DEF 2448fbbc...); hold cells 5,009 (4.08%)
+021   27f9baa      signoff    +57.5     0         +7.2      n/a       n/a        8,191.5    plane lock to sdc with --record, 163.6 mW; worst setup a scan hop between partitions in func
+021   27f9baa      flat SS    +58.1     0         +29.2     n/a       n/a        8,191.5    own checks all pass; taps 4.4 ps, insertion 534.9 ps, skew 62.3 ps, chains 0 to 8 of 6,786 or 6,787 flops
+021   27f9baa      flat FF    +303.9    0         +7.0      n/a       n/a        8,191.5    taps 7.7 ps, insertion 359.6 ps, skew 30.0 ps; hold buffers top 4.08%, plane 4.13%
 ===== ============ ========== ========= ========= ========= ========= ========== ===================================
