@@ -24,15 +24,13 @@ the build folder's own layouts, and ``VIEWS_SOURCE`` names another build
 folder. ``make views-timing`` then times each level from its views alone
 in the open timer, as an integrator's timer reads them.
 
-The views listed here were made from the layouts of release 1.2 (run
-020): the partition and the plane that ``make chp_port-gds`` and ``make
-chp_plane-gds`` build at commit b365bbf (final DEFs sha256
-``56f73b4c...`` and ``5500c909...``), and the extraction of their
-sign-off runs in run 020. ``make views`` ran in the release clone after
-``make signoff``; it ran both ECOs again, since sign-off had extracted,
-which wrote the same DEFs, and merged the GDS again from them. The views
-took 99 s to make and check, and the read-back took 195 s (``make
-views-timing``).
+The views listed here were made from the layouts of release 1.2.1 (run
+021): the partition and the plane that ``make chp_port-gds`` and ``make
+chp_plane-gds`` build from the repaired RTL (final DEFs sha256
+``309309f1...`` and ``2448fbbc...``, the same in the release clone of run
+022), and the extraction of their sign-off runs in run 021. ``make views
+views-timing view-flat`` ran in that build after the own checks, and all
+14 consistency checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +46,7 @@ views-timing``).
        eight times (``chp_port-gds``, ``chp_plane-gds``). Sign-off's
        ``drc`` and ``lvs`` judged each GDS and passed: 0 markers judged
        and 0 opens or shorts, the partition (36 of its 100 windows) and
-       the plane (281 of its 1,404 windows) in run 020; the
+       the plane (281 of its 1,404 windows) in run 022; the
        kit has no LVS deck, so ``lvs`` traced the metal to the cells' and
        the register files' pins, and the register files have no layout
    * - ``chp_port.lef``
@@ -72,7 +70,7 @@ views-timing``).
        plane's instantiates ``chp_port`` and does not define it
    * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - SS, TT, FF
-     - sign-off's extraction of the final layout (run 020); ASAP7
+     - sign-off's extraction of the final layout (run 021); ASAP7
        has one set of extraction rules, so the three files hold the same
        values
    * - ``<level>.func.sdc``, ``<level>.shift.sdc``
@@ -94,7 +92,7 @@ model tighter than the layout where such an exception meets a port. The
 ``scan_en`` and ``test_mode`` pins are timed as ordinary inputs in every
 view.
 
-Read back from the views alone (``make views-timing``, run 020):
+Read back from the views alone (``make views-timing``, run 021):
 
 .. list-table::
    :header-rows: 1
@@ -106,28 +104,28 @@ Read back from the views alone (``make views-timing``, run 020):
      - Setup FF (ps)
      - Hold FF (ps)
    * - ``chp_port``, ``func``
-     - +84.9
-     - +33.4
-     - +211.1
-     - +7.2
+     - +85.9
+     - +34.0
+     - +209.4
+     - +7.0
    * - ``chp_port``, ``shift``
-     - +4,626.8
-     - +33.6
-     - +4,793.6
-     - +10.2
+     - +4,639.9
+     - +34.0
+     - +4,799.0
+     - +9.8
    * - ``chp_plane``, ``func``
-     - +124.5
-     - +26.9
-     - +344.9
-     - +7.1
+     - +57.5
+     - +29.2
+     - +303.6
+     - +6.5
    * - ``chp_plane``, ``shift``
-     - +874.6
-     - +32.1
-     - +1,028.4
-     - +11.1
+     - +851.6
+     - +29.2
+     - +1,009.7
+     - +6.5
 
-Sign-off gave +86.3 ps setup and +7.3 ps hold for the partition, and
-+124.5 ps setup at SS and +7.1 ps hold at FF for the plane (run 020).
+Sign-off gave +85.5 ps setup and +7.0 ps hold for the partition, and
++57.5 ps setup at SS and +7.2 ps hold at FF for the plane (run 021).
 At release 1.1 the plane's read-back missed hold at FF by 0.6 ps on one
 link input (``lnk7_rx_dat_data[6]`` at ``u_port7``), which sign-off
 timed at +3.3 ps. Both timers traced the same path, with the same
@@ -249,14 +247,14 @@ be at least as strong as a BUFx8 at the pin, whose capacitance is 2.31 fF
 in the SS view, since the port budgets count from the mean arrival timed
 with that driver; a weaker one was not timed. The timing views model an
 ideal edge: with it the plane's own
-registers see core_clk 428.6 ps after the pin at SS, 345.8 ps at TT and
-302.9 ps at FF on average (``make views``). Timed flat over both levels,
-the taps spread by 7.7 ps at SS and 6.0 ps at FF, against 20 ps, and
-the latest flop sits 537.2 ps behind the pin at SS and 363.5 ps at FF,
-against 600 ps (run C07; the taps are listed in the plan's clock
-section). Six of the H-tree's stages are the RVT twin of INVx11, chosen
-on sign-off's parasitics of this layout (``flow/chp_plane/htree_trim.tcl``,
-run P21); a layout whose band is routed again needs its own trim.
+registers see core_clk 432.3 ps after the pin at SS and 302.7 ps at FF on
+average (``make views``). Timed flat over both levels, the taps spread by
+4.4 ps at SS and 7.7 ps at FF, against 20 ps, and the latest flop sits
+534.9 ps behind the pin at SS and 359.6 ps at FF, against 600 ps (run
+C08; the taps are listed in the plan's clock section). Nine of the
+H-tree's stages are the RVT twin of INVx11, chosen on sign-off's
+parasitics of this layout (``flow/chp_plane/htree_trim.tcl``, run 021); a
+layout whose band is routed again needs its own trim.
 
 Link layer
 ----------
@@ -339,12 +337,12 @@ The static drop is held within 3% of the supply, shared as 2.0% (14 mV)
 for the plane's top level, from its M9 pins to the partitions' M5 supply
 pins and the band's rails, and 1.0% (7 mV) for the partition, from its
 M5 pins. The plane's sign-off feeds each net at its M9 pins and draws
-18.48 mW in each partition, the partition's own figure (runs P21 and
-020), which counts its register files at 1.2 mW per 128x64 and 0.8 mW
+18.59 mW in each partition, the partition's own figure (run 021), which
+counts its register files at 1.2 mW per 128x64 and 0.8 mW
 per 64x64 and their clock pins at the energy that their Liberty gives
 each edge, gated to the cycles that read or write. The partition drops
-0.16% on VDD and 0.17% on VSS, and the top 0.68% on VDD and 0.91% on VSS
-(run 020), within its share.
+0.17% on VDD and 0.17% on VSS, and the top 0.69% on VDD and 0.92% on VSS
+(run 022), within its share.
 
 Scan
 ----
@@ -435,8 +433,8 @@ Open items
 
 One row of ``signoff/pending`` stands, and it does not bear on the views:
 the line rate, 8.163 cycles per line against 8.0 (runs 011, 013 and 017).
-Every other figure of the plan is met on these layouts (runs 020 and
-C07). The plane's timing views, read back alone, meet setup and hold at
+Every other figure of the plan is met on these layouts (runs 022 and
+C08). The plane's timing views, read back alone, meet setup and hold at
 SS and FF (above).
 
 The views themselves leave these open: the outline polygon needs an
@@ -445,9 +443,9 @@ ideal clock edge and leave out exceptions with ``-through`` or ``-to``,
 and the register files inside the partition have a typical-only model,
 so every timing figure through them is an estimate. The plane's timing
 views come from the plane's sign-off parasitics on the partitions' views;
-the flat session finds the partitions' views at most 3.4 ps optimistic
+the flat session finds the partitions' views at most 2.5 ps optimistic
 on hold at the top's registers fed from a partition at FF, against the
-5 ps of margin that the top keeps, and up to 7.3 ps optimistic at the
-link outputs, whose flat hold slack is +62.1 ps or more (``make
-view-flat`` in run 020). The abstract leaves the notch open on every layer, where a view
+5 ps of margin that the top keeps, and up to 9.5 ps optimistic at the
+link outputs, whose flat hold slack is +62.0 ps or more (``make
+view-flat`` in run 021). The abstract leaves the notch open on every layer, where a view
 with the notch obstructed would keep the service controller out of it.
