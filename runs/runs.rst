@@ -89,4 +89,8 @@ C07   b365bbf      flat FF    +345.5    0         +8.8      n/a       n/a       
 021   27f9baa      signoff    +57.5     0         +7.2      n/a       n/a        8,191.5    plane lock to sdc with --record, 163.6 mW; worst setup a scan hop between partitions in func
 021   27f9baa      flat SS    +58.1     0         +29.2     n/a       n/a        8,191.5    own checks all pass; taps 4.4 ps, insertion 534.9 ps, skew 62.3 ps, chains 0 to 8 of 6,786 or 6,787 flops
 021   27f9baa      flat FF    +303.9    0         +7.0      n/a       n/a        8,191.5    taps 7.7 ps, insertion 359.6 ps, skew 30.0 ps; hold buffers top 4.08%, plane 4.13%
+022   7660331      signoff    +85.5     0         +7.0      n/a       0          4,220.0 partition from a clean clone in one make signoff, SIGNOFF PASS in sign-off and release run; 18.59 mW (022_release.rst)
+022   7660331      signoff    +57.5     0         +7.2      n/a       0          8,191.5    plane whole sign-off SIGNOFF OPEN on goals (line rate) alone, 29 passed; 163.6 mW; release run FAIL on it alone
+C08   7660331      flat SS    +58.1     0         +29.2     n/a       n/a        8,191.5    own checks of release 1.2.1, all pass; taps 4.4 ps, insertion 534.9 ps, skew 62.3 ps (C08_own_checks.rst)
+C08   7660331      flat FF    +303.9    0         +7.0      n/a       n/a        8,191.5    taps 7.7 ps; shift hold +7.0 ps; hold buffers top 4.08%, plane 4.13%
 ===== ============ ========== ========= ========= ========= ========= ========== ===================================
