@@ -418,9 +418,9 @@ Both clocks must run while their resets are low, and a low pulse of any
 length is a full reset of its domain. The core logic, ``lnk<k>_ready`` and
 every link output take the core reset on the fifth ``core_clk`` edge after
 ``core_rst_n`` falls. The bus side takes the AHB reset by the third
-``ahb_clk`` edge after ``ahb_rst_n`` falls. Until then the outputs keep
-their values, except ``ahb_hreadyout``, which is 1 from the fall of
-``ahb_rst_n``.
+``ahb_clk`` edge after ``ahb_rst_n`` falls. Until then ready and the
+link outputs go on as before, and ``ahb_hreadyout`` is 1 from the fall
+of ``ahb_rst_n``.
 
 While the core domain is in reset every AHB access ends with ERROR. An
 AHB reset alone leaves the core running with its register values. After
